@@ -1,0 +1,193 @@
+=================
+PIC design review
+=================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the specification's requirements and the plan. They worked
+concrete cases through it and reported the faults they could show. Rows 1 to
+16 come from that review. Rows S1 to S4 come from a second review of the plan,
+which worked through resets, set pairing, short codes and the code memories.
+Every fix is in PIC specification and plan or PIC ports and registers.
+
+The last column names the testbench run (by its +test name), the run record in
+runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
+covers the row. None of these has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The code memory mask was tied high and the port is 32 bits wide, so a
+       low-half write also wrote the high half and the second write destroyed
+       the first.
+     - high
+     - The low half is staged and the high half writes the whole word. A high
+       half with nothing staged is dropped and sets STATUS.SEQUENCE.
+     - +test=codes, which loads full slots through the register port, reads
+       them back, runs blocks with them and writes high halves out of order.
+   * - 2
+     - With six lanes in block k and five in block k+1, the gated sixth lane
+       kept adding its last product to every replica sum of block k+1. From a
+       random start, unused lanes added random values.
+     - high
+     - The combiner masks each lane with its enable for the block, held in a
+       reset flop.
+     - +test=lanes, with sets of 6, 5 and 0 strong records, on the RTL and on
+       the netlist from a random start state.
+   * - 3
+     - Each half of the register handshake was reset only by its own reset.
+       After one reset alone the last access was repeated, or a request was
+       acknowledged with no access done, or acknowledged during reset.
+     - high
+     - A reset of either domain returns both halves to idle. A cut access is
+       not acknowledged, and a request still held after both resets is served
+       once.
+     - +test=reset_clk, +test=reset_cfg and +test=reset_both, which assert
+       each reset alone and both at 120 ns in every cycle of a register
+       access, then access in the first cycle after the reset.
+   * - 4
+     - With more strong records than lanes, the extra record had no lane to
+       take it and est_ready could stay low for good.
+     - high
+     - Records with an index of REPLICA_LANES or more are accepted, dropped
+       and counted in DROPPED.
+     - +test=lanes, with a set of 8 strong records at 6 lanes and the same
+       run at builds of 4 and 8 lanes.
+   * - 5
+     - est_ready was held low only while a record was owed to a running
+       block, so set k+1 arriving before block k started overwrote set k.
+     - medium
+     - A header waits until its staging part has been loaded by the block
+       before.
+     - +test=sets, which sends sets far ahead of their blocks and late.
+   * - 6
+     - One register read takes 14 to 27 clk cycles, so a 512-word residual
+       readout spanned two or three blocks.
+     - medium
+     - HOLD keeps the shown buffer from the canceller, and WINDOW_BLOCK gives
+       its block.
+     - +test=window, which reads a held window against the model and checks
+       the stall and WINDOW_BLOCK.
+   * - 7
+     - A negative code rate wrapped the chip index to 2,047, a length of 1 at
+       1.5 chips per sample gave chip 1, and eight lanes at 8 chips per sample
+       could not be fed by one memory.
+     - medium
+     - Lengths are clamped to 64 to 2,048 and rates to below 0.5 chip per
+       sample, and phases into the code. Each clamp sets STATUS.RANGE, as in the
+       model.
+     - +test=codes, with records at and beyond each bound checked against the
+       model and STATUS.RANGE.
+   * - 8
+     - Products of 8-bit residuals and 8-bit sine and cosine reach 2^15, so
+       1,024 of them reach 2^25 and wrapped the 24-bit accumulators.
+     - medium
+     - Each mixed product is rounded and saturated to +-8,191 before it is
+       accumulated, so the sum always fits.
+     - +test=saturation, with a strong in-phase tone at weight 0 correlated
+       by a matching carrier.
+   * - 9
+     - Nine dumps per pass met an 8-cycle gap, so the next pass overwrote sums
+       before they were sent, and a stalled result link lost more.
+     - medium
+     - Sums are copied to dump registers, and a pass starts only when the
+       queue has taken the nine results before it.
+     - +test=stalls, which holds acc_ready low across several passes and
+       then releases it.
+   * - 10
+     - Band 1 held about 14,700 cells in 400 um and band 2 about 14,900 in
+       500 um, so band 1 would start near 60% and end near 78%.
+     - medium
+     - Band heights are set from the first synthesis's area by unit, so both
+       bands start at the same density.
+     - Run record of the first placement in runs/, with the density and
+       congestion of each band.
+   * - 11
+     - After 5% derates, a 0.5 ns early macro clock is worth 0.3 ns at the
+       slow corner and 0.15 ns at the fast, against about 1.15 ns of hold.
+     - low
+     - Delay cells are sized per macro input at both corners, and the flow
+       reports the derated offset.
+     - Sign-off hold at the slow and fast corners, and the flow's report of
+       the macro clock offset.
+   * - 12
+     - The size table added up wrongly and undercounted the correlator lanes
+       in a kit without adder cells.
+     - low
+     - The sum and the correlator range are corrected. The lane count rule
+       stands, since 4 to 8 lanes are accepted.
+     - Run record of the first synthesis in runs/, with cells by unit.
+   * - 13
+     - Two register stages on the residual write route made the latency
+       exactly 11 cycles, with no margin.
+     - low
+     - One register stage is allowed, which gives 10 cycles.
+     - Gate-level latency measurement on the routed netlist, recorded in
+       runs/.
+   * - 14
+     - The planned die of 1,340 x 1,740 um has a ratio of 1.2985, not 1.3.
+     - low
+     - The outline keeps the exact ratio and is derived again from the first
+       synthesis.
+     - flow/check_floorplan in CI, which checks the die ratio and the
+       starting utilization.
+   * - 15
+     - Rows B and M back to back put Metal4 supply stripes of opposite nets
+       across the seam, and edge stubs of macros side by side broke spacing.
+     - high
+     - Macros never abut. A closed channel is a 5 um gap under a hard
+       placement blockage with no signal routing below Metal5.
+     - flow/check_floorplan in CI, which checks the gap between every pair of
+       macros and the keep-outs, and DRC and LVS of the GDS in sign-off.
+   * - 16
+     - With a current-and-next code window anchored on prompt, the late tap
+       needed chip 63 of the dropped word after every word boundary.
+     - medium
+     - The correlator's window is anchored on the late tap, so early and
+       prompt fall within it.
+     - +test=codes, with correlations across every word boundary and the
+       code wrap, against the model.
+   * - S1
+     - A reset of one domain alone cleared the other domain's half of the
+       handshake asynchronously, so a strobe or address could be captured
+       half changed or go metastable, and reg_ack fell at any time.
+     - high
+     - Each domain takes the other's reset through a synchronizer, both edges,
+       as a synchronous clear. Held address and data have no reset. The
+       minimum reset length of 120 ns covers the synchronizer.
+     - +test=reset_clk and +test=reset_cfg, which assert each reset alone at
+       120 ns in every cycle of an access, from a random start state, and
+       check reg_ack. Sign-off's clock-domain crossing check.
+   * - S2
+     - The end-of-set beat of an empty set k+1 was accepted while set k still
+       waited for its block, so later sets paired with the wrong blocks.
+     - high
+     - The end-of-set beat also waits until every staging part of the set
+       before has been loaded.
+     - +test=sets, with sets without records between full sets, sent ahead
+       of their blocks.
+   * - S3
+     - When the last word of a code is short (length 65 leaves chip 64 alone
+       in word 1, and 129 and 1,025 alike), a two-word window cannot refill in
+       time.
+     - medium
+     - A length whose last word holds 1 to 31 chips is rounded down to a
+       multiple of 64 and sets STATUS.RANGE.
+     - +test=codes, with lengths 63, 64, 65, 96, 1,023, 2,046, 2,048 and 2,049
+       and rates near 0.5 chip per sample.
+   * - S4
+     - rst_n cleared the staged low half, so a high half written after it
+       wrote 32 wrong chips, and an asynchronous reset could break a macro
+       input's hold.
+     - high
+     - rst_n sets STATUS.CODE_LOST, and the host reloads both memories. A high
+       half with nothing staged is dropped and sets SEQUENCE. Macro enables
+       clear at the next clk edge.
+     - +test=reset_clk, which asserts rst_n during code writes, checks
+       CODE_LOST and SEQUENCE and reloads. Sign-off hold at both corners.

@@ -1,0 +1,710 @@
+==========================
+PIC specification and plan
+==========================
+
+The PIC is the parallel interference cancellation unit of the receiver. It
+takes 1,024-sample blocks of raw 4-bit I/Q samples from the tracking engine,
+rebuilds the signals of up to six strong satellites from the engine's
+estimates, subtracts a weighted share of their sum and correlates the residual
+for up to 12 weak channels. Each weak channel gets early, prompt and late sums
+for every block, which go back to the tracking engine on the result link.
+
+The unit is one flat block called ``pic`` in IHP SG13G2 with six SRAM macros,
+built for 115 MHz at the slow corner (1.08 V, 125 C). We keep it flat because
+at about 31,000 cells a flat layout is quick to run and a hierarchy would only
+add abstracts, split the IR-drop budget and create boundary antennas.
+
+Everything seen at the ports and registers is specified in PIC ports and
+registers. This document covers the inside of the block and how we plan to
+build and check it.
+
+
+Block flow
+==========
+
+A block passes through three phases. The sample link fills one raw buffer
+while the other is cancelled. Cancellation reads its raw buffer once, at one
+sample per cycle, and writes a residual buffer. Correlation then reads that
+residual buffer four times, once per pass of three channels, while the next
+block is cancelled into the other residual buffer. Correlation is the longest
+phase, so it sets the block interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Phase
+     - Cycles (plan estimate)
+     - Notes
+   * - Fill raw buffer
+     - 256 words or more
+     - Paced by the sample link. One 32-bit word holds four samples.
+   * - Cancel
+     - 1,024 + about 30
+     - The lanes load their records and code windows, and the pipeline fills.
+   * - Correlate
+     - 4 x (1,024 + about 30)
+     - Each pass ends with a pipeline drain, a dump, the next load and a
+       code window fetch.
+   * - Block interval
+     - about 4,210
+     - The specification's limit is 4,300. Real time is 7,194.
+
+The gap between two passes is the drain of the residual read and correlator
+pipelines (about 13 cycles), the dump (2), the load and settling of the next
+pass's records (4) and the fetch of three two-word code windows from one memory
+(about 10). That is about 29 cycles, so four passes, and with them the block
+interval, take about 4,212 cycles. Cancellation of block k+1 runs during the
+correlation of block k and adds nothing. The limit of 4,300 cycles allows up to
+51 cycles at each of the four pass boundaries, so the plan has about 90 cycles
+(2%) of margin. The workload run of the testbench measures the interval.
+
+The estimate set for block k pairs with sample block k, both counted from
+reset. A set is a run of records closed by an end-of-set beat. Strong records
+go to the replica lanes and weak records to the correlator lanes. A lane or
+channel with no record in a set is idle for that block.
+
+
+Units and instances
+===================
+
+Each module is in a file of its own. Instance names are fixed, because the
+floorplan scripts and the sign-off configuration find objects by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Instance
+     - Module
+     - Function
+   * - u_sample_in
+     - pic_sample_in
+     - Sample link receiver, raw buffer writes, ping-pong select
+   * - u_estimate_in
+     - pic_estimate_in
+     - Estimate link receiver, clamps, record decode, staging registers
+   * - u_block_ctrl
+     - pic_block_ctrl
+     - Buffer ownership, block sequencing, residual window, block count
+   * - gen_lane[i].u_lane
+     - pic_replica_lane
+     - Carrier NCO, sine and cosine table, code NCO, code window,
+       amplitude multiply
+   * - u_code_rep_rd, u_code_cor_rd
+     - pic_code_reader
+     - Shares one code memory between lane fetches and register access
+   * - u_combiner
+     - pic_combiner
+     - Lane mask, adder tree, weight multiply, round and saturate
+   * - u_canceller
+     - pic_canceller
+     - Raw read, sample alignment, subtract, saturate, residual pack and
+       write
+   * - gen_corr[j].u_corr
+     - pic_correlator_lane
+     - Carrier and code NCOs, early, prompt and late taps, six accumulators
+       and their dump registers
+   * - u_corr_seq
+     - pic_corr_sequencer
+     - Four passes of three channels, loads, dumps, residual reads
+   * - u_result_out
+     - pic_result_out
+     - Result queue and result link
+   * - u_regs
+     - pic_regs
+     - Compute-domain registers, code and residual windows
+   * - u_reg_port
+     - pic_reg_port
+     - Register port in the configuration domain and its half of the
+       handshake
+   * - u_raw0, u_raw1
+     - pic_sram_256x32
+     - Raw sample buffers
+   * - u_res0, u_res1
+     - pic_sram_512x32
+     - Residual buffers
+   * - u_code_rep, u_code_cor
+     - pic_sram_512x64
+     - Code memories of the replica and correlator lanes
+
+The shared leaf modules are pic_carrier_nco, pic_code_nco and pic_sincos, and
+the package pic_pkg holds the latencies and register addresses. Clock gates,
+synchronizers and reset synchronizers are instantiated only through
+pic_clock_gate, pic_sync and pic_reset_sync. The macro inside each SRAM
+wrapper is named u_mem (for example u_raw0/u_mem).
+
+The replica lane count is the parameter REPLICA_LANES, planned at 6 and
+accepted from 4 to 8. It sets how many strong satellites are removed per block,
+not the block rate. There are always three correlator lanes.
+
+
+Formats
+=======
+
+Arithmetic is two's complement. Every narrowing adds half an LSB of the result
+and then shifts right arithmetically, so a tie rounds towards plus infinity
+(1.5 becomes 2 and -1.5 becomes -1). It then saturates to the result's range.
+The reference model in model/ follows this section bit for bit.
+
+NCOs
+----
+
+Carrier phases are unsigned 32-bit fractions of a cycle, and a carrier
+frequency is the phase step per sample, modulo 2^32. For example, a carrier
+offset of 1 kHz at 16.368 Msps is a step of 262,400.
+
+A code phase has an 11-bit chip index in bits [31:21] above a 21-bit fraction,
+and the code rate has the same format in chips per sample. GPS L1 C/A at 16
+samples per chip has a rate of 0x0002_0000. The code NCO adds the rate in 33
+bits and subtracts L x 2^21 once when the sum reaches it, where L is the
+record's code length. Because rates stay below 0.5 chip per sample, one compare
+and subtract always wraps the phase.
+
+Sine and cosine table
+---------------------
+
+The table holds a quarter wave of 64 entries,
+Q[k] = round(127 x sin(2 pi (k + 0.5) / 256)) for k = 0 to 63, with values
+from 2 to 127. The index is the top eight bits of the carrier phase. For index
+i with quadrant q = i[7:6] and k = i[5:0], SIN[i] is Q[k], Q[63-k], -Q[k] and
+-Q[63-k] for q = 0, 1, 2 and 3. COS[i] is SIN[(i + 64) mod 256]. The half-step
+offset keeps zero out of the table, so the wave has no DC and both halves are
+exact mirrors.
+
+Replica lanes and combiner
+--------------------------
+
+Lane i rebuilds strong record i. For sample n it takes the chip
+c = phi_n[31:21] of its code slot, which is bit (c mod 64) of code word
+slot x 32 + c / 64. A chip bit of 0 stands for +1 and 1 for -1. The lane's
+products are P_I = A x COS and P_Q = A x SIN, with the unsigned 8-bit
+amplitude A, negated when the chip is 1. They are exact 17-bit values.
+
+The combiner masks each lane with the lane's enable for the block, held in a
+reset flop on the free-running clock, so an idle or gated lane adds exactly
+zero whatever its registers hold. The sum S of up to eight lanes reaches
+8 x 255 x 127 = 259,080 in magnitude and is kept in 20 bits without
+saturation. With the 8-bit weight w (value w/256, sampled when the block's
+cancellation starts), the cancel value is
+
+  C = sat10((S x w + 2^15) >>> 16), in [-512, 511].
+
+The canceller works in units of 1/16 of a raw LSB. Its residual is
+
+  R = sat8(16 x raw - C), in [-128, 127],
+
+for I and Q alike. For example, one lane with A = 64 at weight 0xC0 removes a
+carrier of 64 x 127 x 192 / 65,536 = 23.8 residual LSBs peak, which is about
+1.5 raw LSBs. A = 255 at full weight rebuilds about 7.9 raw LSBs peak.
+
+Correlator
+----------
+
+A correlator lane mixes each residual sample down with its carrier,
+
+  x_I = R_I x COS + R_Q x SIN and x_Q = R_Q x COS - R_I x SIN,
+
+which are 17-bit values up to 32,512 in magnitude. Each is rounded by one bit
+and saturated symmetrically to 14 bits,
+m = clamp((x + 1) >>> 1, -8191, 8191).
+
+The record's code phase is the late tap's. The prompt chip is taken from the
+late phase plus half a chip (2^20), wrapped at L, and the early chip is the
+late chip plus one, wrapped to 0 at L. Each tap adds m or -m, by its chip, to
+its I and Q accumulators. The accumulators start at zero for each pass and
+hold 24 bits. After 1,024 samples their magnitude is at most
+1,024 x 8,191 = 8,387,584, which is below 2^23 = 8,388,608, so the accumulate
+loop needs no saturation. The symmetric clamp matters here. With -8,192
+allowed, a negated product could reach +2^23 and overflow.
+
+Narrowing points
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Value
+     - Width
+     - Narrowing
+   * - Lane product P
+     - 17 bits
+     - exact
+   * - Lane sum S
+     - 20 bits
+     - exact
+   * - Cancel value C
+     - 10 bits
+     - round at 2^16, saturate
+   * - Residual R
+     - 8 bits
+     - saturate
+   * - Mixed product m
+     - 14 bits
+     - round at 2^1, saturate to +-8,191
+   * - Accumulation
+     - 24 bits
+     - exact
+
+
+Sequencing and staging
+======================
+
+Raw block k goes to raw[k mod 2] and is cancelled into res[k mod 2], from
+which it is correlated. A raw buffer is free again when its cancellation has
+read it completely. A residual buffer belongs to its block from the start of
+cancellation to the end of correlation.
+
+There is one staging copy of the strong records (part S) and one of the weak
+records, split into four parts W0 to W3 by pass (W_p holds channels 3p to
+3p+2). Each part has a free flag, and all parts are free after reset. A record
+header waits on the link until its part is free. The end-of-set beat waits
+until every part is free, so a set, even one without records, is closed only
+after the set before it has been taken in full. Closing a set makes every part
+not free. Part S is loaded into the lanes, and becomes free, when the block's
+cancellation starts. Part W_p is loaded into the correlator lanes, and becomes
+free, when the block's pass p starts.
+
+Cancellation of block k starts when raw[k mod 2] is full, set k is closed,
+res[k mod 2] is free and res[k mod 2] is not held by the residual window.
+Correlation of block k starts when its cancellation is done and block k-1's
+correlation is done. Each pass waits until the result queue has taken every
+result of the pass before it, so a stalled result link stalls correlation and
+loses nothing. All four passes always run, and a pass with no channel still
+takes its 1,024 cycles.
+
+
+Memories
+========
+
+All six memories are IHP single-port macros in wrappers. A wrapper ties the
+BIST inputs low, A_DLY high and the bit mask high, and registers A_DOUT in
+flops placed at the macro's pin edge. Nothing else sits on A_DOUT, because its
+clock-to-output at the slow corner is about 6.4 to 6.6 ns for the 512-word
+macros and 5.1 to 5.3 ns for the 256-word ones. Read data is therefore in the
+wrapper's register two cycles after the address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - u_raw0, u_raw1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - raw samples
+   * - u_res0, u_res1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - residuals
+   * - u_code_rep, u_code_cor
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - codes
+
+Together the macros cover 558,622 um2.
+
+A code memory holds 16 slots of 32 words, and word w of slot s is at address
+s x 32 + w with chip 64w + b in bit b. A lane holds the word of its current
+chip and the next word (modulo the number of words in the code) and fetches
+one word ahead each time its phase enters a new word. A correlator lane
+anchors its two words on the late tap, so the prompt and early taps, at most
+one chip later, always fall within them.
+
+The refill time sets the rule for short last words. When a replica lane enters
+a full word, it has 64 chips, or 128 cycles at 0.5 chip per sample, to fetch
+the word after it. A correlator lane has one chip less, because its early tap
+runs one chip ahead of the window's anchor. A fetch waits for at most one
+request of every other lane on the same memory and then takes four cycles, so
+it needs at most about 12 cycles with eight lanes. The last word of a code can
+be short, and if it held a single chip (length 65) the next fetch would have
+2 cycles. We therefore accept only lengths whose last word is full or holds at
+least 32 chips, which leaves at least 62 cycles, and the estimate receiver
+rounds other lengths down to a multiple of 64. Lengths 1,023 (GPS L1 C/A,
+last word 63 chips) and 2,046 (BeiDou B1I, 62 chips) are unchanged.
+
+The register port writes a 64-bit code word in two halves. The low half is
+kept in one staging register shared by both memories, and the high half writes
+the whole word, so the macro's bit mask can stay tied high. Lane fetches have
+priority over register access to a code memory.
+
+The register port can also read the residual buffer of the last cancelled
+block. A readout of 512 words takes longer than a block interval, so a hold
+bit keeps the shown buffer from the canceller.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 8.6957 ns (115 MHz)
+     - Datapaths, links, SRAMs, compute-domain registers
+   * - cfg_clk
+     - 20 ns (50 MHz)
+     - Register port and its half of the handshake, asynchronous to clk
+
+The only crossing is the register handshake between u_reg_port and u_regs.
+Request and acknowledge are levels passed through pic_sync, and the address,
+write data and read data are held in registers that do not change while a
+level that announces them is in flight. The constraints bound each crossing
+path to one clk period, so the held words settle before the synchronized level
+arrives.
+
+rst_n and cfg_rst_n are asserted asynchronously and released through a
+two-flop pic_reset_sync in their own domain. rst_n clears the whole compute
+domain. cfg_rst_n clears only the cfg_clk half of the handshake. Each domain
+also learns of the other domain's reset through a pic_sync that carries the
+other reset's level, both edges synchronized, and uses it as a synchronous
+clear of its own half of the handshake. A reset of one domain therefore never
+changes the other domain's logic between its clock edges. The held address,
+write data and read data registers have no reset at all. The macro enables are
+also cleared synchronously, at the next clk edge, so a reset never changes a
+macro input just after a clock edge and the macros' hold times are kept.
+
+rst_n leaves the code memories holding whatever they held, but a write cut by
+the reset, or a staged low half lost with it, can leave a word wrong. rst_n
+therefore sets the status bit CODE_LOST, and the host reloads both code
+memories before it starts blocks again.
+
+The minimum length of each reset is 120 ns with both clocks running. The
+longest chain that a reset must complete is rst_n seen from the cfg_clk
+domain. Up to 20 ns pass before the first cfg_clk edge samples it. If that
+sample goes metastable and resolves to the old level, the next edge takes it.
+One more edge passes it through the synchronizer's second flop, and the clear
+acts on the edge after that. This is at most four cfg_clk periods (80 ns), and
+we add two periods as margin, so the clear has acted well before the reset
+ends. The same count for cfg_rst_n seen from the compute domain gives four clk
+periods (35 ns). The compute domain's own flops clear at once, apart from the
+macro enables, which need one clk edge.
+
+The port behaviour of each reset alone and of both together, including
+reg_ack, is given in PIC ports and registers, section Resets.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 15
+
+   * - Mode
+     - clk, cfg_clk
+     - scan_en
+     - test_mode
+   * - func
+     - 8.6957 ns, 20 ns
+     - 0
+     - 0
+   * - shift
+     - 50 ns, 50 ns
+     - 1
+     - 1
+
+Full scan uses seven chains in the clk domain (scan_in[6:0] to scan_out[6:0])
+and one in the cfg_clk domain (scan_in[7] to scan_out[7]). The chains are
+stitched by location after the first global placement, so no chain crosses a
+domain and no lockup latch is needed. No chain ends on the first stage of a
+synchronizer. The RTL ties scan_out low and leaves scan_in unread until
+stitching. test_mode bypasses every reset synchronizer, so the reset ports
+drive the flops directly during test.
+
+Each replica lane and each correlator lane has its own pic_clock_gate, enabled
+while the lane is active for the block or being loaded. Synthesis infers
+further gates for the staging registers and register banks. Every gate is
+sg13g2_slgcp_1 with its test enable on scan_en.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is W wide and 1.3 W tall, and the core is inset 30 um on each side.
+The starting utilization is (synthesized cell area + macro area) / core area =
+54%, taken on the netlist that enters the floorplan. So the core area is
+(A_cells + 558,622 um2) / 0.54 and W follows from
+(W - 60)(1.3 W - 60) = core area.
+
+The cell area, and with it the outline, is set from the first synthesis (see
+runs/). As a plan estimate, 0.60 mm2 of cells gives a core of about 2.15 mm2
+and a die of about 1,338 x 1,739 um. The core height is then rounded to a whole
+number of 3.78 um rows (444 rows for the estimate), and the die keeps the
+exact ratio of 1.3.
+
+Rows and bands
+--------------
+
+The data flow runs from south to north, as the west pins do. The macros sit in
+four rows against the east core edge, which leaves a logic column along the
+west edge for the links and for traffic between the bands. Over a macro only
+Metal5 is free, and it runs east to west, so all north to south traffic uses
+the west column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - Row, south to north
+     - Contents
+     - Orientation
+     - Pins face
+   * - A, on the south core edge
+     - u_raw0, u_raw1 side by side
+     - MX
+     - north, into band 1
+   * - band 1
+     - replica lanes, combiner, canceller, code reader for u_code_rep,
+       strong staging
+     -
+     -
+   * - B
+     - u_code_rep
+     - R0
+     - south, into band 1
+   * - M, back to back with B
+     - u_res0, u_res1 side by side
+     - MX
+     - north, into band 2
+   * - band 2
+     - correlator lanes, weak staging, sequencer, result queue
+     -
+     -
+   * - C, on the north core edge
+     - u_code_cor
+     - R0
+     - south, into band 2
+
+Macros keep a 20 um halo on their pin edge and 5 um on every other edge, and
+are never rotated (R0 or MX only). The macro rows take
+(118.78 + 20) + (20 + 191.34 + 5 + 191.34 + 20) + (20 + 191.34) = 777.8 um of
+the core height, and the rest goes to the two bands. Rows A and M are
+838.28 um wide with their closed channel, and B and C are 784.48 um, so the
+west column is about 435 um wide beside A and M and about 489 um beside B and C
+for the estimated core width of 1,278 um.
+
+The band heights are set from the first synthesis's area by unit (see runs/),
+so that both bands start at the same density. With the size estimate below,
+band 1 holds about 14,700 cells and band 2 about 14,900, so for the estimated
+core the remaining 900 um split into two bands of about 450 um each.
+
+The sample receiver sits in the south-west corner and the estimate receiver in
+the west column beside rows B and M. The result queue and the register port
+sit in the north-west corner below the north pins. Canceller writes reach
+u_res0 and u_res1 through the west column, through one register stage placed
+near them.
+
+Channels and keep-outs
+----------------------
+
+Macros never abut, because their Metal4 supply stripes and the Metal1 and
+Metal2 stubs at their edges would short or break spacing across the seam. A
+channel between macros is either at least 40 um wide or closed. A closed
+channel is a 5 um gap under a hard placement blockage with no signal routing
+below Metal5. The channels between u_raw0 and u_raw1, between u_res0 and
+u_res1 and between rows B and M are closed.
+
+Pins
+----
+
+The sample, estimate and result links sit on the west edge, from south to
+north in that order, each LSB first with valid and ready after its data. Each
+group is centred on the unit that serves it, so the samples lie near the
+south-west corner, the estimates beside rows B and M and the results near the
+north-west corner. The register port, clocks, resets and scan pins use the
+west part of the north edge. West pins use Metal3 and north pins Metal4, the
+layers that run across each edge. The exact order is in the pin-order file
+described in PIC integration notes, section Pins.
+
+Power grid
+----------
+
+Metal1 rails run along every row. TopMetal1 straps run north to south across
+the whole die and are also the block's supply pins. Over the macros, Metal5
+straps run east to west and join the macros' Metal4 supply stripes to the
+TopMetal1 straps. In the bands the rails reach TopMetal1 through via stacks.
+Signals use Metal1 to Metal5, and TopMetal2 is left to the chip. Strap widths
+and pitches are set in the power grid script and checked against the 3% static
+IR-drop limit per rail.
+
+
+Timing plan
+===========
+
+Single-cycle loops
+------------------
+
+The single-cycle loops set the clock. They are the phase add of each carrier
+NCO, the phase add, wrap and chip select of each code NCO, and each
+accumulate-and-dump. Each loop starts and ends at registers with nothing else
+inside it. Every other path is pipelined so that at placement no path needs
+more than about 6.5 ns at the slow corner, which leaves room for the scan mux,
+skew and the 5% derates in the 8.70 ns period. A project script lists every
+loop with its slow-corner slack on the routed netlist and confirms that each
+is still one cycle.
+
+Raw to residual latency
+-----------------------
+
+The latency counts from the clk edge at which a raw buffer captures a read
+address to the edge at which a residual buffer captures the write that holds a
+residual of that word. The specification's limit is 11 cycles, which ties each
+residual to the time tag of its block. The plan is 10 cycles for the last
+sample of a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - 0
+     - raw buffer captures the read address
+   * - 1
+     - raw word in the wrapper's read register
+   * - 2 to 5
+     - samples 0 to 3 selected into the sample register, one per cycle
+   * - 6
+     - sample 3 minus the cancel value, registered
+   * - 7
+     - saturated to 8 bits, registered
+   * - 8
+     - samples 2 and 3 packed into the write word
+   * - 9
+     - write word in the register stage near u_res0 and u_res1
+   * - 10
+     - residual buffer captures the write
+
+The replica pipeline (NCOs, table, product, adder tree and weight multiply,
+4 + 5 cycles) does not depend on raw data. The canceller starts the lanes early
+enough for each cancel value to meet its raw sample at edge 6, so that pipeline
+can be as deep as timing needs. The gate-level simulation of the routed netlist
+measures the latency.
+
+Ports
+-----
+
+Every link and register port output comes straight from a flop, and every
+input goes straight into one, so no path runs from an input to an output.
+Delays count from the mean clock arrival at the registers. With 3.5 ns of input
+delay, a sample or estimate input has 8.70 - 3.5 - 0.26 = 4.9 ns for the route
+from its pin to its flop, and a result output has 4.5 ns after the 3.9 ns
+output delay. The register port has 20 - 9 - 0.6 = 10.4 ns each way.
+
+Macro clock and hold
+--------------------
+
+The macro inputs need about 0.85 ns (address) to 1.15 ns (data) of hold at the
+slow corner and about 0.4 ns at the fast corner. We clock the macros about
+0.5 ns ahead of the register tree. After the 5% derates on the unshared clock
+paths that offset is worth about 0.3 ns at the slow corner and 0.15 ns at the
+fast one, so each macro input still gets about 0.5 ns of delay cells, sized per
+pin at both corners. The flow reports the derated offset at each macro.
+
+The same offset helps the read path. At the slow corner, A_DOUT of a 512-word
+macro arrives 6.6 x 1.05 = 6.9 ns after the macro's clock. With 0.26 ns of
+uncertainty and about 0.1 ns of setup, 1.4 ns are left, and 1.7 ns with the
+offset, for the wire to the wrapper's register. That register is placed at
+the pin edge for this reason.
+
+The fast corner pairs the cells' 1.32 V, -40 C library with the macros'
+1.32 V, -55 C library, which is the nearest that the kit provides.
+
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells, plan estimate
+   * - Replica lane with its staging, each
+     - 2,000
+   * - Correlator lane, each
+     - 3,800 to 4,900
+   * - Weak-channel staging
+     - 3,500
+   * - Combiner and canceller
+     - 1,800
+   * - Links, result queue, registers, handshake, control, SRAM wrappers
+     - 3,500
+   * - Total at six lanes
+     - 32,200 to 35,500
+
+The kit has no full or half adder cell, so arithmetic may come out larger.
+REPLICA_LANES is set after the first synthesis, within the 4 to 8 that the
+specification accepts, to come nearest to 31,000 cells. The sign-off limit on
+cells is 62,000. The cell counts by unit are set from the first synthesis (see
+runs/).
+
+
+Verification and sign-off
+=========================
+
+This specification and the Python reference model in model/ come before the
+RTL. The model is bit exact for residuals and accumulations and writes the
+vectors in tests/cases/ that the testbench reads. The self-checking testbench
+is written from this specification by an engineer other than the RTL's author.
+It checks the result link and the residual window against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it checks
+   * - +test=workload
+     - Blocks back to back with six strong and 12 weak channels. Prints
+       FIGURE block_interval (the largest interval between the first accepted
+       samples of consecutive blocks in steady state) and gives the activity
+       for power.
+   * - +test=stalls
+     - Random stalls on every link, and acc_ready held low across several
+       passes.
+   * - +test=lanes
+     - Sets with 6, 5 and 0 strong records, and 8 strong records of which
+       those beyond REPLICA_LANES are dropped, also at 4 and 8 lanes.
+   * - +test=codes
+     - Code loads and readback through the register port, SEQUENCE, lengths,
+       clamps, word boundaries and the code wrap.
+   * - +test=saturation
+     - Weight extremes, saturation of C, R and m, extreme raw values.
+   * - +test=window
+     - Residual readout under HOLD, WINDOW_BLOCK, the stall at the held
+       buffer.
+   * - +test=sets
+     - Sets sent far ahead of their blocks and late, and sets without records.
+   * - +test=reset_clk, +test=reset_cfg, +test=reset_both
+     - Each reset alone and both together, at 120 ns, in mid-traffic and in
+       each cycle of a register access, from a random start state, then an
+       access in the first cycle after the reset.
+   * - +test=random
+     - Random records and samples over several blocks.
+
+The testbench runs on the RTL and on the routed netlist. Further project
+scripts run a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the loop report
+and the gate-level latency measurement.
+
+Sign-off is the ``signoff`` command with signoff/pic.toml and its locked
+limits in signoff/pic.limits.toml, in modes func and shift at the slow,
+typical and fast corners. CI runs the lock, design and bench checks, the flow
+through global placement with the floorplan check (flow/check_floorplan), the
+equivalence checker on the last netlist of that flow and the early sign-off
+check. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+runs the full sign-off and the project's own scripts. What has been run, and
+the figures it gave, is recorded in runs/.
