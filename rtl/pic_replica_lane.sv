@@ -1,0 +1,267 @@
+// One strong-satellite replica: carrier and code NCOs, sine and cosine, code
+// chip and amplitude multiply, one sample per advance. A two-word window of the
+// code slot holds the word of the code phase and the word after it. When the
+// phase enters the second word the window shifts and the following word is
+// fetched, which the rate limit leaves at least 60 cycles to arrive.
+module pic_replica_lane
+  import pic_pkg::*;
+#(
+  parameter int LANE_ID = 0,
+  parameter int LANE_BITS = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 load,
+  input  logic                 enable_in,
+  input  logic [7:0]           amplitude_in,
+  input  logic [31:0]          carrier_phase_in,
+  input  logic [31:0]          carrier_freq_in,
+  input  logic [3:0]           code_slot_in,
+  input  logic [11:0]          code_length_in,
+  input  logic [31:0]          code_phase_in,
+  input  logic [31:0]          code_rate_in,
+  input  logic                 advance,
+  input  logic                 fetch_grant,
+  input  logic                 code_valid,
+  input  logic [LANE_BITS-1:0] code_lane,
+  input  logic [63:0]          code_word,
+  output logic                 active,
+  output logic                 ready,
+  output logic                 fetch_req,
+  output logic [8:0]           fetch_addr,
+  output logic signed [16:0]   replica_i,
+  output logic signed [16:0]   replica_q
+);
+
+  localparam logic [LANE_BITS-1:0] OWN_LANE = LANE_BITS'(LANE_ID);
+
+  logic lane_clk;
+  logic active_next;
+  logic [11:0] length_minus_one;
+
+  // Block enable and clock gate
+  assign active_next = load ? enable_in : active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= active_next;
+    end
+  end
+
+  pic_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(active | load),
+    .scan_en(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  // NCOs
+  logic [31:0] carrier_phase;
+  logic [31:0] code_phase;
+
+  pic_carrier_nco u_carrier_nco (
+    .clk(lane_clk),
+    .load(load),
+    .advance(advance),
+    .phase_in(carrier_phase_in),
+    .freq_in(carrier_freq_in),
+    .phase(carrier_phase)
+  );
+
+  pic_code_nco u_code_nco (
+    .clk(lane_clk),
+    .load(load),
+    .advance(advance),
+    .phase_in(code_phase_in),
+    .rate_in(code_rate_in),
+    .length_in(code_length_in),
+    .phase(code_phase)
+  );
+
+  // Record constants
+  logic [7:0] amplitude;
+  logic [3:0] slot;
+  logic [4:0] last_word;
+
+  assign length_minus_one = code_length_in - 12'd1;
+
+  always_ff @(posedge lane_clk) begin
+    if (load) begin
+      amplitude <= amplitude_in;
+      slot <= code_slot_in;
+      last_word <= length_minus_one[10:6];
+    end
+  end
+
+  // Code window
+  logic [4:0] current_index;
+  logic [4:0] next_index;
+  logic [63:0] current_word;
+  logic [63:0] next_word;
+  logic current_valid;
+  logic next_valid;
+  logic [4:0] phase_word;
+  logic shift;
+  logic returned;
+  logic accept;
+  logic fetch_next;
+  logic outstanding;
+  logic stale;
+  logic issue;
+  logic current_valid_next;
+  logic next_valid_next;
+
+  assign phase_word = code_phase[31:27];
+  assign next_index = (current_index == last_word) ? 5'd0 : current_index + 5'd1;
+  assign shift = active & current_valid & next_valid & (phase_word != current_index);
+  assign returned = code_valid & (code_lane == OWN_LANE);
+  assign accept = returned & ~stale;
+  assign issue = active & ~load & ~fetch_req & ~outstanding & ~(current_valid & next_valid);
+
+  always_ff @(posedge lane_clk) begin
+    if (load) begin
+      current_index <= code_phase_in[31:27];
+    end else if (shift) begin
+      current_index <= next_index;
+      current_word <= next_word;
+    end
+
+    if (accept & ~fetch_next) begin
+      current_word <= code_word;
+    end
+
+    if (accept & fetch_next) begin
+      next_word <= code_word;
+    end
+  end
+
+  always_comb begin
+    current_valid_next = current_valid;
+    next_valid_next = next_valid;
+
+    if (load) begin
+      current_valid_next = 1'b0;
+      next_valid_next = 1'b0;
+    end else begin
+      if (shift) begin
+        next_valid_next = 1'b0;
+      end
+
+      if (accept & ~fetch_next) begin
+        current_valid_next = 1'b1;
+      end
+
+      if (accept & fetch_next) begin
+        next_valid_next = 1'b1;
+      end
+    end
+  end
+
+  // Fetch tracking on the free-running clock, so that a read still in flight
+  // when the lane is reloaded or gated is seen to return and is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+      ready <= 1'b1;
+      fetch_req <= 1'b0;
+      fetch_next <= 1'b0;
+      outstanding <= 1'b0;
+      stale <= 1'b0;
+    end else begin
+      current_valid <= current_valid_next;
+      next_valid <= next_valid_next;
+      ready <= ~active_next | (current_valid_next & next_valid_next);
+
+      if (issue) begin
+        fetch_req <= 1'b1;
+        fetch_next <= current_valid;
+      end else if (fetch_grant) begin
+        fetch_req <= 1'b0;
+      end
+
+      if (fetch_req & fetch_grant) begin
+        outstanding <= 1'b1;
+      end else if (returned) begin
+        outstanding <= 1'b0;
+      end
+
+      if (load) begin
+        stale <= fetch_req | (outstanding & ~returned);
+      end else if (returned) begin
+        stale <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      fetch_addr <= {slot, current_valid ? next_index : current_index};
+    end
+  end
+
+  // Stage 1: sine, cosine and code chip
+  logic signed [7:0] sine;
+  logic signed [7:0] cosine;
+  logic chip;
+
+  pic_sincos u_sincos (
+    .clk(lane_clk),
+    .index(carrier_phase[31:24]),
+    .sin_out(sine),
+    .cos_out(cosine)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (phase_word == current_index) begin
+      chip <= current_word[code_phase[26:21]];
+    end else begin
+      chip <= next_word[code_phase[26:21]];
+    end
+  end
+
+  // Stage 2: chip applied to the table values, exact because they stay within +-127
+  logic signed [7:0] cosine_signed;
+  logic signed [7:0] sine_signed;
+
+  always_ff @(posedge lane_clk) begin
+    cosine_signed <= chip ? -cosine : cosine;
+    sine_signed <= chip ? -sine : sine;
+  end
+
+  // Stage 3: amplitude multiply in two 4-bit halves
+  logic signed [4:0] amplitude_high;
+  logic signed [4:0] amplitude_low;
+  logic signed [12:0] partial_i_high;
+  logic signed [12:0] partial_i_low;
+  logic signed [12:0] partial_q_high;
+  logic signed [12:0] partial_q_low;
+
+  assign amplitude_high = {1'b0, amplitude[7:4]};
+  assign amplitude_low = {1'b0, amplitude[3:0]};
+
+  always_ff @(posedge lane_clk) begin
+    partial_i_high <= amplitude_high * cosine_signed;
+    partial_i_low <= amplitude_low * cosine_signed;
+    partial_q_high <= amplitude_high * sine_signed;
+    partial_q_low <= amplitude_low * sine_signed;
+  end
+
+  // Stage 4: replica output
+  always_ff @(posedge lane_clk) begin
+    replica_i <= {partial_i_high[12:0], 4'b0000} + {{4{partial_i_low[12]}}, partial_i_low};
+    replica_q <= {partial_q_high[12:0], 4'b0000} + {{4{partial_q_low[12]}}, partial_q_low};
+  end
+
+  // Every advanced sample takes its chip from a loaded word
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(active & advance) | ((phase_word == current_index) & current_valid) | ((phase_word == next_index) & next_valid));
+
+  // A returned word always answers a granted fetch
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !returned | outstanding);
+
+endmodule
