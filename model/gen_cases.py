@@ -303,7 +303,9 @@ def codes_case():
         (0, chip_phase(63, top), model.HALF_CHIP + 1),
         (2048, chip_phase(0), 1),
     ]
-    while len(weak_table) < 3 * model.WEAK_CHANNELS:
+    lanes = model.DEFAULT_LANES
+    blocks = -(-len(strong_table) // lanes)
+    while len(weak_table) < blocks * model.WEAK_CHANNELS:
         length = rng.choice((64, 96, 1023, 2046, 2048))
         phase = chip_phase(rng.randrange(length), rng.getrandbits(21))
         weak_table.append((length, phase, rng.randrange(model.HALF_CHIP)))
@@ -311,9 +313,9 @@ def codes_case():
     case = Case("codes", 0x90, code_memory,
                 expect=("range_clamp", "late_word_crossings", "replica_word_crossings",
                         "every_word_entered", "every_replica_word_entered", "early_wrap"))
-    for block in range(3):
-        strong = [entry(model.KIND_STRONG, lane, *strong_table[6 * block + lane])
-                  for lane in range(model.DEFAULT_LANES)]
+    for block in range(blocks):
+        strong = [entry(model.KIND_STRONG, lane, *strong_table[lanes * block + lane])
+                  for lane in range(lanes) if lanes * block + lane < len(strong_table)]
         weak = [entry(model.KIND_WEAK, channel, *weak_table[12 * block + channel])
                 for channel in range(model.WEAK_CHANNELS)]
         case.samples += random_raw(rng)
@@ -326,8 +328,8 @@ def saturation_case():
     rng = random.Random(1004)
     code_memory = full_code_memory(rng, range(2))
     case = Case("saturation", 0xFF, code_memory,
-                expect=("cancel_saturated", "residual_saturated", "product_saturated",
-                        "raw_extremes", "dropped"))
+                expect=(("cancel_saturated",) if model.DEFAULT_LANES >= 5 else ())
+                + ("residual_saturated", "product_saturated", "raw_extremes", "dropped"))
     for block in range(2):
         carrier_phase = rng.getrandbits(32)
         carrier_freq = IF_FREQ + rng.randint(-1_000_000, 1_000_000)
@@ -437,7 +439,7 @@ def all_cases():
     return [
         workload_case(),
         lanes_case(model.DEFAULT_LANES, 1002),
-        lanes_case(4, 1008),
+        lanes_case(6, 1008),
         lanes_case(8, 1009),
         codes_case(),
         saturation_case(),

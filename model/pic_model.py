@@ -7,7 +7,7 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-DEFAULT_LANES = 6
+DEFAULT_LANES = 4
 MIN_LANES = 4
 MAX_LANES = 8
 CORRELATOR_LANES = 3
