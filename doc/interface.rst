@@ -260,11 +260,10 @@ All parts are free after reset.
   part W_p when the block's pass p starts.
 
 A beat that may not be accepted waits at the head of the receiver's short
-input queue, and every beat behind it waits too. A few beats behind the
-waiting one can still enter the queue before est_ready falls, and est_ready
-then stays 0 until the waiting beat has been taken. The queue depth is not part
-of this specification, so a testbench must not rely on the cycle in which
-est_ready falls. A set that arrives early therefore waits, and never
+input queue, and every beat behind it waits too. Up to four beats, the
+waiting one included, can enter the queue before est_ready falls, and est_ready
+then stays 0 until the waiting beat has been taken. A testbench must therefore
+not rely on the cycle in which est_ready falls, only on the bound of four. A set that arrives early therefore waits, and never
 overwrites the set before it. A set without records is legal. Its block
 is cancelled with every lane idle, so its residuals are 16 x raw, and it gives
 no results. It is held like any other set, so set k+1 always pairs with block
