@@ -435,6 +435,103 @@ def random_case():
     return case
 
 
+HALF = 1 << 15
+RESIDUE_MASK = (1 << 16) - 1
+BELOW_HALF = range(HALF - 4, HALF)
+CONSTANT_SLOT = 2
+
+
+def lane_products():
+    """One (amplitude, index) for every (I, Q) product pair that a lane can make."""
+    table = {}
+    for amplitude in range(1, 256):
+        for index in range(256):
+            table.setdefault((amplitude * model.COS[index], amplitude * model.SIN[index]),
+                             (amplitude, index))
+    return table
+
+
+def lane_pair(products, rng, targets, path=None):
+    """Two lanes whose products add up to one of the targets.
+
+    A target is an (I, Q) pair, or with path 0 or 1 a value of I or Q alone."""
+    if path is None:
+        table = products
+    else:
+        table = {}
+        for pair, lane in sorted(products.items()):
+            table.setdefault(pair[path], lane)
+    choices = sorted(table.items())
+    rng.shuffle(choices)
+    for product, first in choices:
+        for target in targets:
+            if path is None:
+                second = table.get((target[0] - product[0], target[1] - product[1]))
+            else:
+                second = table.get(target - product)
+            if second:
+                return [first, second]
+    raise RuntimeError(f"no two lanes reach {targets}")
+
+
+def lane_sums(lanes):
+    return (sum(amplitude * model.COS[index] for amplitude, index in lanes),
+            sum(amplitude * model.SIN[index] for amplitude, index in lanes))
+
+
+def rounding_case(name, weight, residues, seed, expect):
+    """Lane sums whose weighted value sits within four of the rounding half.
+
+    Lanes 0 and 1 share a random code and add up to 2^15 on one path (Q in even blocks, I in odd
+    ones), so their chip changes S x w there by a multiple of 2^16 and leaves the fraction alone.
+    Lanes 2 and 3 read a code of zero chips and set the fraction to the block's residue on that
+    path on every sample, and on the other path on the samples where the shared chip is 0."""
+    rng = random.Random(seed)
+    code_memory = full_code_memory(rng, (0, 1))
+    for word in range(model.SLOT_WORDS):
+        code_memory[CONSTANT_SLOT * model.SLOT_WORDS + word] = 0
+    products = lane_products()
+    inverse = pow(weight, -1, 1 << 16)
+
+    case = Case(name, weight, code_memory, expect=expect)
+    for block, residue_pair in enumerate(residues):
+        path = 1 - block % 2
+        # Not every group leaves a sum that two lanes can make, so try groups until one does.
+        for _ in range(50):
+            group = lane_pair(products, rng, (HALF, -HALF), path)
+            sums = lane_sums(group)
+            wanted = [((residue_pair[p] - sign * sums[p] * weight) * inverse) & RESIDUE_MASK
+                      for p in (0, 1) for sign in (1, -1)]
+            targets = [(wanted[i] - wrap_i, wanted[2 + q] - wrap_q)
+                       for i in (0, 1) for q in (0, 1)
+                       for wrap_i in (0, 1 << 16) for wrap_q in (0, 1 << 16)]
+            try:
+                constant = lane_pair(products, rng, targets)
+                break
+            except RuntimeError:
+                continue
+        else:
+            raise RuntimeError(f"case {name}: no lanes reach the residues {residue_pair}")
+
+        code_phase = chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21))
+        code_rate = GPS_RATE + rng.randint(-3, 3)
+        strong = [Satellite(model.KIND_STRONG, lane, 0, GPS_LENGTH, index << 24 | rng.getrandbits(24),
+                            0, code_phase, code_rate, amplitude)
+                  for lane, (amplitude, index) in enumerate(group)]
+        strong += [Satellite(model.KIND_STRONG, 2 + lane, CONSTANT_SLOT, GPS_LENGTH,
+                             index << 24 | rng.getrandbits(24), 0,
+                             chip_phase(rng.randrange(GPS_LENGTH)), GPS_RATE, amplitude)
+                   for lane, (amplitude, index) in enumerate(constant)]
+        weak = [Satellite(model.KIND_WEAK, channel, rng.choice((0, 1)), GPS_LENGTH, rng.getrandbits(32),
+                          IF_FREQ + rng.randint(-1_000_000, 1_000_000),
+                          chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21)), GPS_RATE)
+                for channel in sorted(rng.sample(range(model.WEAK_CHANNELS), 4))]
+        # Raw values stay clear of -8 and 7, so a cancel value one off always shows in R.
+        case.samples += random_raw(rng, range(-7, 7))
+        case.estimates += set_beats(strong + weak)
+    return case
+
+
 def all_cases():
     return [
         workload_case(),
@@ -444,6 +541,11 @@ def all_cases():
         codes_case(),
         saturation_case(),
         saturation_w0_case(),
+        rounding_case("rounding", 1, [(HALF - 4, HALF - 1), (HALF - 3, HALF - 2),
+                                      (HALF - 2, HALF - 3), (HALF - 1, HALF - 4)], 1010,
+                      ("below_half", "below_half_residues")),
+        rounding_case("rounding_w3", 3, [(HALF, HALF - 1), (HALF - 2, HALF)], 1011,
+                      ("below_half", "rounding_tie")),
         empty_case(),
         random_case(),
     ]
@@ -528,6 +630,28 @@ def coverage(result):
     return counts
 
 
+def rounding_counts(result, weight):
+    """Samples whose S x w lies just below the rounding half, or on it with S negative,
+    with C and R unsaturated, so that a cancel value one off shows in the residual."""
+    counts = {"below_half": 0, "rounding_tie": 0}
+    residues = set()
+    for block in result.blocks:
+        for path, sums, raws in (("I", block.sum_i, block.raw_i), ("Q", block.sum_q, block.raw_q)):
+            for total, raw in zip(sums, raws):
+                residue = (total * weight) & RESIDUE_MASK
+                cancel = model.weighted_cancel(total, weight)
+                if not (-512 < cancel < 511 and -128 < 16 * raw - cancel < 127):
+                    continue
+                if residue in BELOW_HALF:
+                    counts["below_half"] += 1
+                    residues.add((path, residue))
+                elif residue == HALF and total < 0:
+                    counts["rounding_tie"] += 1
+    counts["below_half_residues"] = int(all((path, residue) in residues
+                                            for path in "IQ" for residue in BELOW_HALF))
+    return counts
+
+
 def cancel_saturations(result, weight):
     count = 0
     for block in result.blocks:
@@ -545,6 +669,7 @@ def write_case(case, folder):
                              lanes=case.lanes)
     counts = coverage(result)
     counts["cancel_saturated"] = cancel_saturations(result, case.weight)
+    counts.update(rounding_counts(result, case.weight))
     missing = [item for item in case.expect if not counts[item]]
     if missing:
         raise RuntimeError(f"case {case.name} does not exercise {', '.join(missing)}")

@@ -338,5 +338,6 @@ module pic_canceller
   a_select_matches_advance: assert property (@(posedge clk) disable iff (!rst_n) (select_valid && state == RUN) |-> 12'(select_index) + 12'(LANE_LATENCY + COMBINER_LATENCY) == step);
   a_pairs_in_order: assert property (@(posedge clk) disable iff (!rst_n) pack_valid |-> pack_addr == write_count[8:0]);
   a_start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) cancel_start |-> state == IDLE);
+  a_read_not_dropped: assert property (@(posedge clk) disable iff (!rst_n) res_read_valid |-> (res_read_buffer ? !own1 : !own0));
 
 endmodule

@@ -107,9 +107,14 @@ module pic_replica_lane
   logic shift;
   logic returned;
   logic accept;
-  logic fetch_next;
-  logic outstanding;
-  logic stale;
+  logic accept_current;
+  logic accept_next;
+  logic current_pending;
+  logic next_pending;
+  logic [1:0] stale;
+  logic request_free;
+  logic issue_current;
+  logic issue_next;
   logic issue;
   logic current_valid_next;
   logic next_valid_next;
@@ -118,8 +123,22 @@ module pic_replica_lane
   assign next_index = (current_index == last_word) ? 5'd0 : current_index + 5'd1;
   assign shift = active & current_valid & next_valid & (phase_word != current_index);
   assign returned = code_valid & (code_lane == OWN_LANE);
-  assign accept = returned & ~stale;
-  assign issue = active & ~load & ~fetch_req & ~outstanding & ~(current_valid & next_valid);
+  assign accept = returned & (stale == 2'd0);
+
+  // Words return in the order of their fetches and the current word is
+  // always asked for first, so a word that arrives while the current one is
+  // missing is the current one.
+  assign accept_current = accept & ~current_valid;
+  assign accept_next = accept & current_valid;
+
+  // The first fetch goes out with the load, addressed from the record, and
+  // the second in the grant cycle of the first, without waiting for its word.
+  assign request_free = ~fetch_req | fetch_grant;
+  assign issue_current = request_free
+                       & (load ? enable_in : active & ~current_valid & ~current_pending);
+  assign issue_next = active & ~load & request_free & ~next_valid & ~next_pending
+                    & (current_valid | current_pending);
+  assign issue = issue_current | issue_next;
 
   always_ff @(posedge lane_clk) begin
     if (load) begin
@@ -129,11 +148,11 @@ module pic_replica_lane
       current_word <= next_word;
     end
 
-    if (accept & ~fetch_next) begin
+    if (accept_current) begin
       current_word <= code_word;
     end
 
-    if (accept & fetch_next) begin
+    if (accept_next) begin
       next_word <= code_word;
     end
   end
@@ -150,27 +169,27 @@ module pic_replica_lane
         next_valid_next = 1'b0;
       end
 
-      if (accept & ~fetch_next) begin
+      if (accept_current) begin
         current_valid_next = 1'b1;
       end
 
-      if (accept & fetch_next) begin
+      if (accept_next) begin
         next_valid_next = 1'b1;
       end
     end
   end
 
-  // Fetch tracking on the free-running clock, so that a read still in flight
-  // when the lane is reloaded or gated is seen to return and is dropped.
+  // Fetch tracking on the free-running clock, so that reads still in flight
+  // when the lane is reloaded or gated are seen to return and are dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       next_valid <= 1'b0;
       ready <= 1'b1;
       fetch_req <= 1'b0;
-      fetch_next <= 1'b0;
-      outstanding <= 1'b0;
-      stale <= 1'b0;
+      current_pending <= 1'b0;
+      next_pending <= 1'b0;
+      stale <= 2'd0;
     end else begin
       current_valid <= current_valid_next;
       next_valid <= next_valid_next;
@@ -178,28 +197,39 @@ module pic_replica_lane
 
       if (issue) begin
         fetch_req <= 1'b1;
-        fetch_next <= current_valid;
       end else if (fetch_grant) begin
         fetch_req <= 1'b0;
       end
 
-      if (fetch_req & fetch_grant) begin
-        outstanding <= 1'b1;
-      end else if (returned) begin
-        outstanding <= 1'b0;
-      end
-
       if (load) begin
-        stale <= fetch_req | (outstanding & ~returned);
-      end else if (returned) begin
-        stale <= 1'b0;
+        current_pending <= issue_current;
+        next_pending <= 1'b0;
+        stale <= stale + 2'(current_pending) + 2'(next_pending) - 2'(returned);
+      end else begin
+        if (issue_current) begin
+          current_pending <= 1'b1;
+        end else if (accept_current) begin
+          current_pending <= 1'b0;
+        end
+        if (issue_next) begin
+          next_pending <= 1'b1;
+        end else if (accept_next) begin
+          next_pending <= 1'b0;
+        end
+        if (returned && stale != 2'd0) begin
+          stale <= stale - 2'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      fetch_addr <= {slot, current_valid ? next_index : current_index};
+      if (load) begin
+        fetch_addr <= {code_slot_in, code_phase_in[31:27]};
+      end else begin
+        fetch_addr <= {slot, issue_current ? current_index : next_index};
+      end
     end
   end
 
@@ -260,8 +290,15 @@ module pic_replica_lane
   assert property (@(posedge clk) disable iff (!rst_n)
     !(active & advance) | ((phase_word == current_index) & current_valid) | ((phase_word == next_index) & next_valid));
 
-  // A returned word always answers a granted fetch
+  // A returned word always answers a fetch, and a kept word the one asked for
   assert property (@(posedge clk) disable iff (!rst_n)
-    !returned | outstanding);
+    !returned | (stale != 2'd0) | current_pending | next_pending);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !accept | (current_valid ? next_pending : current_pending));
+
+  // The count of words to drop never overflows
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !load | (3'(stale) + 3'(current_pending) + 3'(next_pending) <= 3'd3));
 
 endmodule

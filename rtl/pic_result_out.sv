@@ -1,6 +1,7 @@
 // Result link. After each pass the sums of the channels that had a record are read from the correlator lanes'
-// dump registers, early, prompt and late for each channel in order, through a prefetch register into the output
-// register. acc_ready only enables those two registers, so that a transfer is never repeated or withdrawn.
+// dump registers, early, prompt and late for each channel in order, into a two-entry queue ahead of the output
+// register. acc_ready goes only to the output register's hold multiplexer and to a plain capture flop, so the
+// queue learns one cycle late whether its offered entry was loaded and offers the entry behind it meanwhile.
 module pic_result_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,15 +22,11 @@ module pic_result_out (
   logic [2:0]  mask;
   logic [1:0]  lane;
   logic [1:0]  tap;
-  logic        next_valid;
-  logic [53:0] next_data;
-  logic        load_out;
-  logic        fill_next;
   logic        more;
+  logic        step;
+  logic        push;
 
   assign dump_empty = ~busy;
-  assign load_out = ~acc_valid | acc_ready;
-  assign fill_next = ~next_valid | load_out;
   assign more = busy & (lane != 2'd3);
 
   // one result: channel and tap tag, Q sum, I sum
@@ -76,7 +73,7 @@ module pic_result_out (
         mask <= dump_mask;
         lane <= 2'd0;
         tap <= 2'd0;
-      end else if (more && fill_next) begin
+      end else if (step) begin
         if (tap == 2'd2 || !lane_valid) begin
           tap <= 2'd0;
           lane <= lane + 2'd1;
@@ -90,31 +87,76 @@ module pic_result_out (
     end
   end
 
+  // Queue in front of the output register. The entry offered in a cycle is the front, or the skid entry when
+  // the front was loaded at the last edge. The offered entry becomes the front at the next edge, which drops the
+  // loaded one.
+  logic        front_valid;
+  logic [53:0] front_data;
+  logic        skid_valid;
+  logic [53:0] skid_data;
+  logic        ready_seen;
+  logic        shown;
+  logic        offered;
+  logic        taken;
+  logic        offer_valid;
+  logic [53:0] offer_data;
+  logic        kept_skid;
+
+  assign taken = (ready_seen | ~shown) & offered;
+  assign offer_valid = taken ? skid_valid : front_valid;
+  assign offer_data = taken ? skid_data : front_data;
+
+  assign kept_skid = ~taken & skid_valid;
+  assign step = more & ~kept_skid;
+  assign push = step & lane_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-      acc_valid <= 1'b0;
+      front_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_seen <= 1'b0;
+      shown <= 1'b0;
+      offered <= 1'b0;
     end else begin
-      if (fill_next) begin
-        next_valid <= more & lane_valid;
-      end
-      if (load_out) begin
-        acc_valid <= next_valid;
+      ready_seen <= acc_ready;
+      shown <= acc_valid;
+      offered <= offer_valid;
+      if (offer_valid) begin
+        front_valid <= 1'b1;
+        skid_valid <= kept_skid | push;
+      end else begin
+        front_valid <= push;
+        skid_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_next) begin
-      next_data <= item;
+    if (offer_valid) begin
+      front_data <= offer_data;
+      skid_data <= kept_skid ? skid_data : item;
+    end else begin
+      front_data <= item;
     end
-    if (load_out) begin
-      acc_data <= next_data;
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= acc_ready ? offer_valid : (acc_valid | offer_valid);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_data <= acc_ready ? offer_data : (acc_valid ? acc_data : offer_data);
   end
 
   // checks
   a_post_when_empty: assert property (@(posedge clk) disable iff (!rst_n) dump_post |-> !busy);
   a_hold_until_taken: assert property (@(posedge clk) disable iff (!rst_n) (acc_valid && !acc_ready) |=> (acc_valid && $stable(acc_data)));
+  a_queue_in_order: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> front_valid);
+  a_offer_is_front: assert property (@(posedge clk) disable iff (!rst_n) (offered && !taken) |-> front_valid);
 
 endmodule

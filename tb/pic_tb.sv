@@ -944,16 +944,25 @@ module pic_tb;
     run_block_by_block(1'b0);
   endtask
 
-  // Run: saturation at both weight extremes
+  // Next case of a run, on a unit that is already configured
+  task automatic change_case(input string name);
+    use_case(name);
+    load_codes();
+    reg_write(ADDR_WEIGHT, {24'h0, case_weight});
+    reg_expect(ADDR_WEIGHT, 32'h0000_00FF, {24'h0, case_weight}, "WEIGHT");
+  endtask
+
+  // Run: saturation at both weight extremes, then rounding just below and at the half
   task automatic run_saturation();
     use_case("saturation");
     configure_unit();
     set_traffic(0, 0, ACC_ALWAYS, 0);
     run_block_by_block(1'b1);
-    use_case("saturation_w0");
-    load_codes();
-    reg_write(ADDR_WEIGHT, {24'h0, case_weight});
-    reg_expect(ADDR_WEIGHT, 32'h0000_00FF, {24'h0, case_weight}, "WEIGHT");
+    change_case("saturation_w0");
+    run_block_by_block(1'b1);
+    change_case("rounding");
+    run_block_by_block(1'b1);
+    change_case("rounding_w3");
     run_block_by_block(1'b1);
   endtask
 
@@ -1139,23 +1148,96 @@ module pic_tb;
              previous);
   endtask
 
-  // Run: residual window readout under WINDOW.HOLD
+  // Residual reads with the hold clear, between two WINDOW_BLOCK reads. A read that spans a move of the
+  // window may return the word of either block, but only the word at its own address.
+  int moving_reads;
+  int moving_spans;
+
+  task automatic read_across_move(input int reads);
+    int first_block;
+    int last_block;
+    bit first_valid;
+    bit last_valid;
+    int words [0:15];
+    logic [31:0] values [0:15];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    read_window_block(first_block, first_valid);
+    for (int i = 0; i < reads; i++) begin
+      words[i] = host_random(WINDOW_WORDS);
+      reg_read(ADDR_RESIDUAL + 12'(words[i]), values[i]);
+    end
+    read_window_block(last_block, last_valid);
+    if (!first_valid || !last_valid || last_block < first_block || last_block > first_block + 1) begin
+      fail($sformatf("WINDOW_BLOCK read %0d (valid %0d), then %0d (valid %0d) across %0d residual reads",
+                     first_block, first_valid, last_block, last_valid, reads));
+      return;
+    end
+    if (first_block < block_base || last_block >= block_base + segment_blocks) begin
+      fail($sformatf("window shows blocks %0d to %0d, outside this segment", first_block, last_block));
+      return;
+    end
+    for (int i = 0; i < reads; i++) begin
+      old_word = residuals[((first_block - block_base) % case_blocks) * WINDOW_WORDS + words[i]];
+      new_word = residuals[((last_block - block_base) % case_blocks) * WINDOW_WORDS + words[i]];
+      if (values[i] !== old_word && values[i] !== new_word)
+        fail($sformatf("residual word %0d with the hold clear, window at block %0d then %0d: expected 0x%08h or 0x%08h, read 0x%08h",
+                       words[i], first_block, last_block, old_word, new_word, values[i]));
+    end
+    moving_reads += reads;
+    if (last_block != first_block)
+      moving_spans++;
+  endtask
+
+  // In a steady stream the first word of block b + 2 is taken as the cancellation of block b finishes,
+  // which is when the window moves to block b. Each burst of reads is timed from the last block interval
+  // to straddle the next start, a few cycles later each time, so that the reads meet the move at every
+  // offset of the register access.
+  task automatic read_across_moves(input int last_start);
+    int started;
+    real interval_ns;
+    real aim_ns;
+    moving_reads = 0;
+    moving_spans = 0;
+    started = (smp_sent + BLOCK_WORDS - 1) / BLOCK_WORDS;
+    for (int b = started; b < last_start && b + 1 < segment_blocks; b++) begin
+      wait (smp_sent > b * BLOCK_WORDS);
+      if (b < 2)
+        continue;
+      // Only a steady interval predicts the next start, so a block just after a stall is skipped.
+      interval_ns = block_start_ns[b] - block_start_ns[b - 1];
+      if (interval_ns - (block_start_ns[b - 1] - block_start_ns[b - 2]) > 10.0 * clk_period_ns
+          || interval_ns - (block_start_ns[b - 1] - block_start_ns[b - 2]) < -10.0 * clk_period_ns)
+        continue;
+      aim_ns = block_start_ns[b] + interval_ns - (60 + 3 * (b % 10)) * clk_period_ns;
+      if (aim_ns > $realtime)
+        #(aim_ns - $realtime);
+      read_across_move(6);
+    end
+    $display("window with the hold clear: %0d residual reads, %0d bursts across a move", moving_reads,
+             moving_spans);
+    if (moving_spans == 0)
+      fail("no residual read with the hold clear spanned a move of the window");
+  endtask
+
+  // Run: residual window readout under WINDOW.HOLD, then with the hold clear across moves
   task automatic run_window();
     int shown_block;
     bit shown_valid;
     use_case("workload");
     configure_unit();
     set_traffic(0, 0, ACC_ALWAYS, 0);
-    start_segment(WORKLOAD_REPEATS, 1'b1, 1'b1, 1'b1);
+    start_segment(3 * WORKLOAD_REPEATS, 1'b1, 1'b1, 1'b1);
+    read_across_moves(14);
     do begin
       wait_clk(300);
       read_window_block(shown_block, shown_valid);
-    end while (!shown_valid || shown_block < 1);
+    end while (!shown_valid || shown_block < 14);
     hold_window_and_check();
     do begin
       wait_clk(300);
       read_window_block(shown_block, shown_valid);
-    end while (shown_block < 5);
+    end while (shown_block < 18);
     hold_window_and_check();
     finish_segment(1'b1);
   endtask
