@@ -1,0 +1,131 @@
+# pic: synthesis, layout, hand-off views and sign-off
+#
+# Each stage is redone when the content of its inputs changes: a stamp file
+# holds their hashes and is only rewritten when they differ.
+
+include tools/tools.mk
+include checks/checks.mk
+
+LANES ?= 4
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+VIEWS_DIR := $(BUILD)/views
+STAMPS := $(BUILD)/stamps
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr ' ' '\n' | grep -v -e '^[+-]' -e '^$$')
+SDC := constraints/pic.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
+
+.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow \
+        equiv-synth equiv-place check-floorplan early clean FORCE
+.DELETE_ON_ERROR:
+
+all: views picture
+
+# Stamps
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/pic.v
+
+$(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,lanes=$(LANES) $(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/pic.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN)
+
+# Layout stages: $(1) stage, $(2) database in, $(3) clock tree built
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_NETLIST=$(SYNTH_DIR)/pic.v \
+	PIC_SDC=$(SDC) PIC_STAGE_IN=$(2) PIC_TREE_BUILT=$(3) \
+	    $(call PNR_RUN,flow/$(1).tcl,$(LAYOUT_DIR)/$(1).log)
+endef
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/final.def
+
+$(STAMPS)/floorplan: $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/io.tcl flow/pins.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LAYOUT_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan,,0)
+
+$(STAMPS)/place: $(LAYOUT_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan.tcl flow/checks.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LAYOUT_DIR)/place.odb: $(STAMPS)/place
+	$(call layout_stage,place,$(LAYOUT_DIR)/floorplan.odb,0)
+
+$(STAMPS)/cts: $(LAYOUT_DIR)/place.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/checks.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LAYOUT_DIR)/cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts,$(LAYOUT_DIR)/place.odb,0)
+
+$(STAMPS)/route: $(LAYOUT_DIR)/cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LAYOUT_DIR)/route.odb: $(STAMPS)/route
+	$(call layout_stage,route,$(LAYOUT_DIR)/cts.odb,1)
+
+$(STAMPS)/eco: $(LAYOUT_DIR)/route.odb $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LAYOUT_DIR)/final.def: $(STAMPS)/eco
+	$(call layout_stage,eco,$(LAYOUT_DIR)/route.odb,1)
+
+# GDS: the routed DEF merged with the kit's cell and macro layouts
+gds: $(LAYOUT_DIR)/pic.gds
+$(LAYOUT_DIR)/pic.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd out=$@ -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# Hand-off views
+views: $(VIEWS_DIR)/pic.lef
+$(VIEWS_DIR)/pic.lef: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/pic.gds $(LAYOUT_DIR)/pic.pins $(VIEWS_DIR)/
+	for corner in slow fast; do \
+	    PIC_VIEW_CORNER=$$corner PIC_VIEWS_DIR=$(VIEWS_DIR) PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) \
+	    PIC_NETLIST=$(SYNTH_DIR)/pic.v PIC_SDC=$(SDC) PIC_STAGE_IN=$(LAYOUT_DIR)/final.odb PIC_TREE_BUILT=1 \
+	        $(call PNR_RUN,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
+
+# Pictures, drawn from the DEF
+picture: $(LAYOUT_DIR)/pic.png
+$(LAYOUT_DIR)/pic.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PIC_DEF=$< PIC_IMAGE=$@ PIC_CONGESTION= QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
+	PIC_DEF=$(LAYOUT_DIR)/place.def PIC_IMAGE=$@ PIC_CONGESTION=$(LAYOUT_DIR)/place_congestion.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/place_picture.log 2>&1
+
+# Checks of the placed design
+check-floorplan: $(LAYOUT_DIR)/place.odb flow/check_floorplan.tcl
+	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_NETLIST=$(SYNTH_DIR)/pic.v PIC_SDC=$(SDC) \
+	PIC_STAGE_IN=$(LAYOUT_DIR)/place.odb PIC_TREE_BUILT=0 \
+	    $(call PNR_RUN,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
+	@tail -3 $(LAYOUT_DIR)/check_floorplan.log
+
+equiv-synth: $(SYNTH_DIR)/pic.v
+	$(call EQUIV_RUN,$(SYNTH_DIR)/pic.v,$(BUILD)/equiv/synth)
+
+equiv-place: $(LAYOUT_DIR)/place.odb
+	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v,$(BUILD)/equiv/place)
+
+early: $(LAYOUT_DIR)/place.odb
+	signoff run signoff/pic.toml --early $(LAYOUT_DIR)/place.def
+
+# Continuous integration: the flow through global placement and its checks
+ci-flow: place check-floorplan equiv-place early $(LAYOUT_DIR)/place.png
+
+# Sign-off: the command on the final layout, then the project's own checks
+signoff: gds views picture
+	signoff run signoff/pic.toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(STAMPS) $(BUILD)/equiv
