@@ -3,7 +3,8 @@
 # memories' clock offset from the registers, and the core utilization from the DEF.
 #
 # Environment: PIC_DEF (default build/layout/final.def), PIC_SPEF_SLOW and
-# PIC_SPEF_FAST (default the SPEF of that corner in build/layout, or none),
+# PIC_SPEF_FAST (default the SPEF of that corner in build/layout, none, or
+# extract to extract the DEF here),
 # PIC_SDC (default constraints/pic.sdc, read in mode func), PIC_CHECKS_DIR.
 # Run from the project root: openroad -no_init -exit checks/clock_tree.tcl
 # Each corner runs in a session of its own (PIC_CORNER), so that no figure
@@ -73,7 +74,7 @@ proc measure {corner out} {
         verdict 0 "DEF $def not found"
     }
     set spef [spef_for $corner]
-    if {$spef ne "none" && ![file exists $spef]} {
+    if {$spef ni {none extract} && ![file exists $spef]} {
         verdict 0 "SPEF $spef not found"
     }
 
@@ -92,7 +93,13 @@ proc measure {corner out} {
     set ::clock_tree_built 1
     read_sdc [env_or PIC_SDC constraints/pic.sdc]
     set parasitics none
-    if {$spef ne "none"} {
+    if {$spef eq "extract"} {
+        # The hand-off SPEF names nets as the netlist does, not as the DEF
+        # does, so the DEF is extracted here with the platform's rules
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set parasitics "extracted from the DEF with rcx_patterns.rules"
+    } elseif {$spef ne "none"} {
         read_spef $spef
         set parasitics "$spef ([require_annotation $spef])"
     }

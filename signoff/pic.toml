@@ -33,3 +33,25 @@ reason = "scan flops are swapped in and the chains stitched by location after th
 
 [power]
 workload = "test=workload"
+
+# Register handshake between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels, each through a two-flop pic_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_reset_sync.stages[1]", "u_reset_sync.stages[1]"]
+reason = "each domain's synchronized reset level reaches the other domain's half of the handshake through a pic_sync and clears it synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_wdata", "u_reg_port.held_addr", "u_reg_port.held_we"]
+reason = "held by the configuration side from before req_level rises until the acknowledge returns; the compute side takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the compute side while ack_level is high; the configuration side takes it only after its synchronized acknowledge"
