@@ -175,6 +175,23 @@ closed_gap [expr {$core_east - $raw_width - $closed_gap}] $row_a [expr {$core_ea
 closed_gap [expr {$core_east - $res_width - $closed_gap}] $row_m [expr {$core_east - $res_width}] [expr {$row_m + $res_height}]
 closed_gap [expr {$core_east - $res_pair_width}] [expr {$row_b + $code_height}] $core_east $row_m
 
+# Metal1 moat: the macros' own Metal1 reaches their edges, where a wire of
+# ours running alongside breaks the wide-line spacing rule (M1.e, 0.22 um),
+# so Metal1 keeps out of a thin band round each macro
+proc metal1_moat {name} {
+    global metal1_moat
+    set box [[macro $name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set west [expr {[$box xMin] / double($dbu) - $metal1_moat}]
+    set east [expr {[$box xMax] / double($dbu) + $metal1_moat}]
+    set south [expr {[$box yMin] / double($dbu) - $metal1_moat}]
+    set north [expr {[$box yMax] / double($dbu) + $metal1_moat}]
+    create_obstruction -region [list $west $south $east $north] -layer Metal1
+}
+foreach name {u_raw0/u_mem u_raw1/u_mem u_code_rep/u_mem u_res0/u_mem u_res1/u_mem u_code_cor/u_mem} {
+    metal1_moat $name
+}
+
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
 
 # Figures

@@ -36,6 +36,7 @@ set core_inset 30.0
 set pin_halo 20.0
 set side_halo 5.0
 set closed_gap 5.0
+set metal1_moat 0.5
 set open_channel 40.0
 
 # Units by band: the rest is counted half to each
