@@ -18,7 +18,7 @@ SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow \
+.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow bench bench-lanes \
         equiv-synth equiv-place check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -122,6 +122,19 @@ early: $(LAYOUT_DIR)/place.odb
 
 # Continuous integration: the flow through global placement and its checks
 ci-flow: place check-floorplan equiv-place early $(LAYOUT_DIR)/place.png
+
+# Testbench on an open simulator, and its lanes run on copies of the RTL
+# built for six and eight replica lanes
+bench:
+	tb/run.sh
+
+bench-lanes:
+	for lanes in 6 8; do \
+	    copy=$(BUILD)/lanes$$lanes; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	    sed -i 's/parameter int REPLICA_LANES = [0-9]*/parameter int REPLICA_LANES = '$$lanes'/' $$copy/rtl/pic.sv; \
+	    sed 's#^rtl/#'$$copy'/rtl/#' $(RTL_LIST) > $$copy/files.f; \
+	    tb/run.sh $$copy/files.f $(BUILD)/bench$$lanes +test=lanes || exit 1; \
+	done
 
 # Sign-off: the command on the final layout, then the project's own checks
 signoff: gds views picture

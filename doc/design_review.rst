@@ -11,7 +11,9 @@ Every fix is in PIC specification and plan or PIC ports and registers.
 
 The last column names the testbench run (by its +test name), the run record in
 runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
-covers the row. None of these has been run yet.
+covers the row. Every bench run named here passed on the RTL, on the
+synthesized netlist and on the routed netlist in the whole sign-off of run 04,
+and the layout checks named here passed in the same run (see runs/).
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,9 @@ covers the row. None of these has been run yet.
      - high
      - Records with an index of REPLICA_LANES or more are accepted, dropped
        and counted in DROPPED.
-     - +test=lanes, with a set of 8 strong records at 6 lanes and the same
-       run at builds of 4 and 8 lanes.
+     - +test=lanes, with a set of six strong records at four lanes, and the
+       same run on copies of the RTL built for 6 and 8 lanes (make
+       bench-lanes).
    * - 5
      - est_ready was held low only while a record was owed to a running
        block, so set k+1 arriving before block k started overwrote set k.
@@ -106,8 +109,8 @@ covers the row. None of these has been run yet.
      - medium
      - Band heights are set from the first synthesis's area by unit, so both
        bands start at the same density.
-     - Run record of the first placement in runs/, with the density and
-       congestion of each band.
+     - Run records 02 and 04 in runs/, with the density and congestion of
+       each band (0.509 and 0.524 after placement at four lanes).
    * - 11
      - After 5% derates, a 0.5 ns early macro clock is worth 0.3 ns at the
        slow corner and 0.15 ns at the fast, against about 1.15 ns of hold.
@@ -115,7 +118,8 @@ covers the row. None of these has been run yet.
      - Delay cells are sized per macro input at both corners, and the flow
        reports the derated offset.
      - Sign-off hold at the slow and fast corners, and the flow's report of
-       the macro clock offset.
+       the derated macro clock offset (build/layout/cts_macro_clock.txt), both
+       in run 04.
    * - 12
      - The size table added up wrongly and undercounted the correlator lanes
        in a kit without adder cells.
@@ -128,8 +132,8 @@ covers the row. None of these has been run yet.
        exactly 11 cycles, with no margin.
      - low
      - One register stage is allowed, which gives 10 cycles.
-     - Gate-level latency measurement on the routed netlist, recorded in
-       runs/.
+     - Gate-level latency measurement on the routed netlist (make
+       check-latency), 10 cycles in run 03.
    * - 14
      - The planned die of 1,340 x 1,740 um has a ratio of 1.2985, not 1.3.
      - low

@@ -4,7 +4,7 @@ PIC specification and plan
 
 The PIC is the parallel interference cancellation unit of the receiver. It
 takes 1,024-sample blocks of raw 4-bit I/Q samples from the tracking engine,
-rebuilds the signals of up to six strong satellites from the engine's
+rebuilds the signals of up to four strong satellites (REPLICA_LANES) from the engine's
 estimates, subtracts a weighted share of their sum and correlates the residual
 for up to 12 weak channels. Each weak channel gets early, prompt and late sums
 for every block, which go back to the tracking engine on the result link.
@@ -136,7 +136,9 @@ wrapper is named u_mem (for example u_raw0/u_mem).
 
 The replica lane count is the parameter REPLICA_LANES, planned at 6 and
 accepted from 4 to 8. It sets how many strong satellites are removed per block,
-not the block rate. There are always three correlator lanes.
+not the block rate. The first synthesis gave 40,621 cells at six lanes, and
+four lanes (35,411 cells) come nearest to the 31,000-cell estimate, so
+REPLICA_LANES is 4 (run 01 in runs/). There are always three correlator lanes.
 
 
 Formats
@@ -438,11 +440,14 @@ The starting utilization is (synthesized cell area + macro area) / core area =
 (A_cells + 558,622 um2) / 0.54 and W follows from
 (W - 60)(1.3 W - 60) = core area.
 
-The cell area, and with it the outline, is set from the first synthesis (see
-runs/). As a plan estimate, 0.60 mm2 of cells gives a core of about 2.15 mm2
-and a die of about 1,338 x 1,739 um. The core height is then rounded to a whole
-number of 3.78 um rows (444 rows for the estimate), and the die keeps the
-exact ratio of 1.3.
+The cell area, and with it the outline, is set from the synthesized netlist.
+The plan estimated 0.60 mm2 of cells, a core of about 2.15 mm2 and a die of
+about 1,338 x 1,739 um. The frozen RTL at four lanes synthesizes to 725,511 um2
+of standard cells, so the core is (725,511 + 558,622) / 0.54 = 2,378,000 um2.
+The core height is rounded to a whole number of 3.78 um rows and the core
+corners to the site grid, which gives a die of 1,407.15 x 1,829.295 um (ratio
+1.30000), a core of 1,346.88 x 1,769.04 um and a starting utilization of
+53.89% (runs 03 and 04 in runs/).
 
 Rows and bands
 --------------
@@ -495,10 +500,12 @@ the core height, and the rest goes to the two bands. Rows A and M are
 west column is about 435 um wide beside A and M and about 489 um beside B and C
 for the estimated core width of 1,278 um.
 
-The band heights are set from the first synthesis's area by unit (see runs/),
-so that both bands start at the same density. With the size estimate below,
-band 1 holds about 14,700 cells and band 2 about 14,900, so for the estimated
-core the remaining 900 um split into two bands of about 450 um each.
+The band heights are set from the synthesized area by unit, so that both
+bands start at the same density. With the size estimate below, band 1 would
+hold about 14,700 cells and band 2 about 14,900, so for the estimated core the
+remaining 900 um would split into two bands of about 450 um each. The four-lane
+netlist puts 332,887 um2 of cells in band 1 and 392,624 um2 in band 2, which
+gives bands of 456.64 and 534.60 um, both at a starting density of 0.415.
 
 The sample receiver sits in the south-west corner and the estimate receiver in
 the west column beside rows B and M. The result queue and the register port
@@ -648,8 +655,10 @@ Size
 The kit has no full or half adder cell, so arithmetic may come out larger.
 REPLICA_LANES is set after the first synthesis, within the 4 to 8 that the
 specification accepts, to come nearest to 31,000 cells. The sign-off limit on
-cells is 62,000. The cell counts by unit are set from the first synthesis (see
-runs/).
+cells is 62,000. The first synthesis counted 2,270 cells in each replica lane,
+4,700 to 4,800 in each correlator lane and 5,900 in the estimate receiver, so
+the total at six lanes was 40,621 and four lanes were chosen. The frozen RTL
+synthesizes to 36,064 cells, 9,322 of them registers (run 04 in runs/).
 
 
 Verification and sign-off
@@ -668,7 +677,7 @@ It checks the result link and the residual window against the model.
    * - Run
      - What it checks
    * - +test=workload
-     - Blocks back to back with six strong and 12 weak channels. Prints
+     - Blocks back to back with four strong and 12 weak channels. Prints
        FIGURE block_interval (the largest interval between the first accepted
        samples of consecutive blocks in steady state) and gives the activity
        for power.
@@ -676,8 +685,10 @@ It checks the result link and the residual window against the model.
      - Random stalls on every link, and acc_ready held low across several
        passes.
    * - +test=lanes
-     - Sets with 6, 5 and 0 strong records, and 8 strong records of which
-       those beyond REPLICA_LANES are dropped, also at 4 and 8 lanes.
+     - Sets with N, N-1 and 0 strong records for N lanes, and N+2 strong
+       records of which those beyond REPLICA_LANES are dropped. ``make
+       bench-lanes`` runs it again on copies of the RTL built for 6 and 8
+       lanes.
    * - +test=codes
      - Code loads and readback through the register port, SEQUENCE, lengths,
        clamps, word boundaries and the code wrap.
@@ -708,3 +719,14 @@ equivalence checker on the last netlist of that flow and the early sign-off
 check. ``make signoff`` rebuilds the block from a clean checkout to GDS and
 runs the full sign-off and the project's own scripts. What has been run, and
 the figures it gave, is recorded in runs/.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 47a8843 (REPLICA_LANES 4), after the first whole
+sign-off of the routed block. The synthesized standard-cell area at freeze is
+725,511 um2, and with the 558,622 um2 of macros and the 54% starting
+utilization it gives the die outline of 1,407.15 x 1,829.295 um given under
+Outline. From here on an RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/.
