@@ -18,7 +18,7 @@ SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow bench bench-lanes \
+.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow bench bench-lanes power-sources check-power-sources \
         equiv-synth equiv-place check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -136,8 +136,18 @@ bench-lanes:
 	    tb/run.sh $$copy/files.f $(BUILD)/bench$$lanes +test=lanes || exit 1; \
 	done
 
+# Supply feed points for the IR-drop check, generated from the final DEF and
+# committed; sign-off stops if the committed file no longer matches the layout
+power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
+	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def signoff/pic_power.toml
+
+check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
+	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def $(BUILD)/pic_power.toml
+	@diff -q -I '^# Generated' signoff/pic_power.toml $(BUILD)/pic_power.toml || \
+	    { echo "signoff/pic_power.toml is stale: run make power-sources"; exit 1; }
+
 # Sign-off: the command on the final layout, then the project's own checks
-signoff: gds views picture
+signoff: gds views picture check-power-sources
 	signoff run signoff/pic.toml; status=$$?; $(MAKE) checks || status=1; exit $$status
 
 clean:

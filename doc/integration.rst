@@ -95,12 +95,15 @@ vias onto every strap that it crosses. That grid must keep 5 um between
 TopMetal2 lines where one is wider than 5 um and they run side by side for more
 than 50 um (the kit's rule TM2.bR).
 
-The specification limits the static IR drop to 3% per rail. The block meets
-this from its TopMetal1 pins, with the pins held at the nominal supply. The
-drop on the chip's grid down to those pins adds to the block's, so the chip
-must budget its own share on top of the block's figure. The block's current
-and its measured drop are set from the power analysis of the workload activity
-(see runs/).
+The specification limits the static IR drop to 3% per rail. The block's
+analysis feeds each rail only where a TopMetal2 strap of the chip crosses a
+TopMetal1 strap of the block, with the chip's straps taken to be at most
+200 um apart (signoff/pic_power.toml, written by flow/ir_sources.py). The
+TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, 18 for each rail. The
+drop on the chip's grid down to those crossings adds to the block's, so the
+chip must budget its own share on top of the block's figure. At 36.4 mW on the
+workload the block's own drop is 0.77 mV or 0.064% (sign-off of power and ir on the run 04 layout with these feed points), which leaves
+nearly all of the 3% to the chip.
 
 
 Clocks and resets

@@ -1,4 +1,4 @@
-include = "signoff/pic.limits.toml"
+include = ["signoff/pic.limits.toml", "signoff/pic_power.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold, from sign-off where it ran and from the
+flow's own report otherwise. Area is the standard-cell area without fill.
+Overflow is the global router's count of gcell edges over capacity after its
+last pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 first synthesis, six lanes
+     - d221bc9 (six lanes)
+     - synthesis
+     - -0.88 (estimate, ideal clocks)
+     - -63.4 (estimate)
+     - not timed
+     - not run
+     - not run
+     - 816,954
+   * - 02 trial layout, six lanes
+     - working tree after d221bc9
+     - final database
+     - +1.106 (flow)
+     - 0
+     - +0.100 (flow)
+     - 0 (2 edges at capacity, free tracks left)
+     - 0 router markers
+     - not kept
+   * - 03 first whole sign-off, four lanes
+     - 1f86007
+     - sign-off, FAIL (crossings, DRC, record)
+     - +1.561
+     - 0
+     - +0.090
+     - 0
+     - 1 (M1.e)
+     - 972,480
+   * - 04 Metal1 moat, whole sign-off
+     - 67ec7a6
+     - sign-off, PASS
+     - +1.561
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 972,498
+
+Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
+04-signoff-pass.rst. pic.png is the routed layout of run 04 and
+place_congestion.png the congestion map after placement of the same build.
+signoff.csv holds the main figures of run 04, recorded by sign-off.
