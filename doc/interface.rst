@@ -141,7 +141,9 @@ Ports
 
 Every link and register port output comes straight from a flop, and every
 input goes straight into one. No path runs from an input to an output, so the
-ready outputs do not depend on valid in the same cycle.
+ready outputs do not depend on valid in the same cycle. acc_ready also selects
+whether the acc_valid and acc_data flops hold or load, since a beat taken at
+an edge must leave the link at that edge.
 
 
 Links

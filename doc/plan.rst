@@ -604,7 +604,11 @@ Ports
 -----
 
 Every link and register port output comes straight from a flop, and every
-input goes straight into one, so no path runs from an input to an output.
+input goes straight into one, so no path runs from an input to an output. The
+one exception is acc_ready, which also drives the hold multiplexer of the
+acc_valid and acc_data flops. A beat must leave those flops at the edge where
+it is taken, and only a one-cycle ready latency on the link could avoid that,
+so we keep the multiplexer (one gate level after the 3.5 ns input delay).
 Delays count from the mean clock arrival at the registers. With 3.5 ns of input
 delay, a sample or estimate input has 8.70 - 3.5 - 0.26 = 4.9 ns for the route
 from its pin to its flop, and a result output has 4.5 ns after the 3.9 ns

@@ -56,7 +56,20 @@ last pass.
      - 0
      - 972,498
 
+   * - 05 clean checkout, make signoff
+     - 847141a
+     - sign-off, PASS, own checks pass
+     - +1.561
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 972,498
+
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
-04-signoff-pass.rst. pic.png is the routed layout of run 04 and
+04-signoff-pass.rst, 05-clean-signoff.rst, with the sign-off output of runs 04
+and 05 in 04-signoff-excerpt.txt and 05-signoff-excerpt.txt and the loop table
+in 04-loops.txt. pic.png is the routed layout of runs 04 and 05 and
 place_congestion.png the congestion map after placement of the same build.
-signoff.csv holds the main figures of run 04, recorded by sign-off.
+signoff.csv holds the main figures of run 04, recorded by sign-off, which run
+05 met.
