@@ -5,42 +5,11 @@
 # Environment: PIC_NETLIST (default build/layout/final.v), PIC_SPEF (default
 # the slow-corner SPEF in build/layout, or none to run without parasitics),
 # PIC_SDC (default constraints/pic.sdc, read in mode func), PIC_LANES (replica
-# lanes, default 6), PIC_CHECKS_DIR (report folder).
+# lanes, default 4), PIC_CHECKS_DIR (report folder).
 # Run from the project root: openroad -no_init -exit checks/loops.tcl
 
-proc env_or {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc verdict {pass text} {
-    puts "loops: [expr {$pass ? {PASS} : {FAIL}}] $text"
-    exit [expr {$pass ? 0 : 1}]
-}
-
-# Drivers without parasitics; a SPEF of another netlist leaves many
-proc unannotated_drivers {} {
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> none]
-            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        error "cannot read the parasitic annotation report"
-    }
-    list $none $partial
-}
-
-# The check stops when more than 0.1% of the nets lack parasitics, or any in part
-proc require_annotation {spef} {
-    lassign [unannotated_drivers] none partial
-    set nets [llength [get_nets *]]
-    if {$partial > 0 || $none > 0.001 * $nets} {
-        verdict 0 "$spef leaves $none of $nets nets without parasitics and $partial in part"
-    }
-    return "$none of $nets nets unannotated"
-}
+set check_name loops
+source [file join [file dirname [info script]] common.tcl]
 
 # Pin of a cell by its library pin name, free of any name pattern
 proc cell_pin {cell name} {
@@ -81,7 +50,7 @@ proc path_problem {ends period} {
 
 proc run {} {
     set netlist [env_or PIC_NETLIST build/layout/final.v]
-    set lanes [env_or PIC_LANES 6]
+    set lanes [env_or PIC_LANES 4]
     set out [file join [env_or PIC_CHECKS_DIR build/checks] loops]
     file mkdir $out
 
