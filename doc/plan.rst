@@ -47,17 +47,21 @@ phase, so it sets the block interval.
      - Each pass ends with a pipeline drain, a dump, the next load and a
        code window fetch.
    * - Block interval
-     - about 4,210
+     - 4,214 measured (plan about 4,210)
      - The specification's limit is 4,300. Real time is 7,194.
 
 The gap between two passes is the drain of the residual read and correlator
 pipelines (about 13 cycles), the dump (2), the load and settling of the next
 pass's records (4) and the fetch of three two-word code windows from one memory
-(about 10). That is about 29 cycles, so four passes, and with them the block
-interval, take about 4,212 cycles. Cancellation of block k+1 runs during the
-correlation of block k and adds nothing. The limit of 4,300 cycles allows up to
-51 cycles at each of the four pass boundaries, so the plan has about 90 cycles
-(2%) of margin. The workload run of the testbench measures the interval.
+(about 10). That is about 29 cycles, so four passes take about 4,212 cycles.
+Cancellation of block k+1 overlaps the correlation of block k, but not all of
+it. Set k+1 can close only once block k's pass 3 has loaded its weak records,
+so the cancellation of block k+1 starts at pass 3 and its 1,024 samples plus
+pipeline fill end a little after that pass. The block interval is therefore
+three passes and one cancellation. The workload run measures 4,214 cycles
+(run 05 in runs/), 86 cycles (2%) under the limit of 4,300, after the lanes
+were changed to send both window fetches back to back, which saved 16 cycles
+a block.
 
 The estimate set for block k pairs with sample block k, both counted from
 reset. A set is a run of records closed by an end-of-set beat. Strong records
