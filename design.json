@@ -8,6 +8,7 @@
     "rtl/pic_carrier_nco.sv",
     "rtl/pic_code_nco.sv",
     "rtl/pic_sincos.sv",
+    "rtl/pic_code_window.sv",
     "rtl/pic_replica_lane.sv",
     "rtl/pic_correlator_lane.sv",
     "rtl/pic_combiner.sv",

@@ -1,8 +1,8 @@
 // One strong-satellite replica: carrier and code NCOs, sine and cosine, code
-// chip and amplitude multiply, one sample per advance. A two-word window of the
-// code slot holds the word of the code phase and the word after it. When the
-// phase enters the second word the window shifts and the following word is
-// fetched, which the rate limit leaves at least 60 cycles to arrive.
+// chip and amplitude multiply, one sample per advance. The chip comes from a
+// two-word code window on the code phase, which fetches the following word when
+// the phase enters the second word. The rate limit leaves that fetch at least
+// 60 cycles to arrive.
 module pic_replica_lane
   import pic_pkg::*;
 #(
@@ -33,8 +33,6 @@ module pic_replica_lane
   output logic signed [16:0]   replica_i,
   output logic signed [16:0]   replica_q
 );
-
-  localparam logic [LANE_BITS-1:0] OWN_LANE = LANE_BITS'(LANE_ID);
 
   logic lane_clk;
   logic active_next;
@@ -97,141 +95,45 @@ module pic_replica_lane
   end
 
   // Code window
+  logic [4:0] phase_word;
   logic [4:0] current_index;
   logic [4:0] next_index;
   logic [63:0] current_word;
   logic [63:0] next_word;
   logic current_valid;
   logic next_valid;
-  logic [4:0] phase_word;
-  logic shift;
-  logic returned;
-  logic accept;
-  logic accept_current;
-  logic accept_next;
-  logic current_pending;
-  logic next_pending;
-  logic [1:0] stale;
-  logic request_free;
-  logic issue_current;
-  logic issue_next;
-  logic issue;
-  logic current_valid_next;
-  logic next_valid_next;
 
   assign phase_word = code_phase[31:27];
-  assign next_index = (current_index == last_word) ? 5'd0 : current_index + 5'd1;
-  assign shift = active & current_valid & next_valid & (phase_word != current_index);
-  assign returned = code_valid & (code_lane == OWN_LANE);
-  assign accept = returned & (stale == 2'd0);
 
-  // Words return in the order of their fetches and the current word is
-  // always asked for first, so a word that arrives while the current one is
-  // missing is the current one.
-  assign accept_current = accept & ~current_valid;
-  assign accept_next = accept & current_valid;
-
-  // The first fetch goes out with the load, addressed from the record, and
-  // the second in the grant cycle of the first, without waiting for its word.
-  assign request_free = ~fetch_req | fetch_grant;
-  assign issue_current = request_free
-                       & (load ? enable_in : active & ~current_valid & ~current_pending);
-  assign issue_next = active & ~load & request_free & ~next_valid & ~next_pending
-                    & (current_valid | current_pending);
-  assign issue = issue_current | issue_next;
-
-  always_ff @(posedge lane_clk) begin
-    if (load) begin
-      current_index <= code_phase_in[31:27];
-    end else if (shift) begin
-      current_index <= next_index;
-      current_word <= next_word;
-    end
-
-    if (accept_current) begin
-      current_word <= code_word;
-    end
-
-    if (accept_next) begin
-      next_word <= code_word;
-    end
-  end
-
-  always_comb begin
-    current_valid_next = current_valid;
-    next_valid_next = next_valid;
-
-    if (load) begin
-      current_valid_next = 1'b0;
-      next_valid_next = 1'b0;
-    end else begin
-      if (shift) begin
-        next_valid_next = 1'b0;
-      end
-
-      if (accept_current) begin
-        current_valid_next = 1'b1;
-      end
-
-      if (accept_next) begin
-        next_valid_next = 1'b1;
-      end
-    end
-  end
-
-  // Fetch tracking on the free-running clock, so that reads still in flight
-  // when the lane is reloaded or gated are seen to return and are dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_valid <= 1'b0;
-      next_valid <= 1'b0;
-      ready <= 1'b1;
-      fetch_req <= 1'b0;
-      current_pending <= 1'b0;
-      next_pending <= 1'b0;
-      stale <= 2'd0;
-    end else begin
-      current_valid <= current_valid_next;
-      next_valid <= next_valid_next;
-      ready <= ~active_next | (current_valid_next & next_valid_next);
-
-      if (issue) begin
-        fetch_req <= 1'b1;
-      end else if (fetch_grant) begin
-        fetch_req <= 1'b0;
-      end
-
-      if (load) begin
-        current_pending <= issue_current;
-        next_pending <= 1'b0;
-        stale <= stale + 2'(current_pending) + 2'(next_pending) - 2'(returned);
-      end else begin
-        if (issue_current) begin
-          current_pending <= 1'b1;
-        end else if (accept_current) begin
-          current_pending <= 1'b0;
-        end
-        if (issue_next) begin
-          next_pending <= 1'b1;
-        end else if (accept_next) begin
-          next_pending <= 1'b0;
-        end
-        if (returned && stale != 2'd0) begin
-          stale <= stale - 2'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      if (load) begin
-        fetch_addr <= {code_slot_in, code_phase_in[31:27]};
-      end else begin
-        fetch_addr <= {slot, issue_current ? current_index : next_index};
-      end
-    end
-  end
+  pic_code_window #(
+    .LANE_ID(LANE_ID),
+    .LANE_BITS(LANE_BITS)
+  ) u_window (
+    .clk(clk),
+    .lane_clk(lane_clk),
+    .rst_n(rst_n),
+    .load(load),
+    .enable_in(enable_in),
+    .active(active),
+    .code_slot_in(code_slot_in),
+    .start_word_in(code_phase_in[31:27]),
+    .slot(slot),
+    .last_word(last_word),
+    .phase_word(phase_word),
+    .fetch_grant(fetch_grant),
+    .code_valid(code_valid),
+    .code_lane(code_lane),
+    .code_word(code_word),
+    .ready(ready),
+    .fetch_req(fetch_req),
+    .fetch_addr(fetch_addr),
+    .current_index(current_index),
+    .next_index(next_index),
+    .current_word(current_word),
+    .next_word(next_word),
+    .current_valid(current_valid),
+    .next_valid(next_valid)
+  );
 
   // Stage 1: sine, cosine and code chip
   logic signed [7:0] sine;
@@ -289,16 +191,5 @@ module pic_replica_lane
   // Every advanced sample takes its chip from a loaded word
   assert property (@(posedge clk) disable iff (!rst_n)
     !(active & advance) | ((phase_word == current_index) & current_valid) | ((phase_word == next_index) & next_valid));
-
-  // A returned word always answers a fetch, and a kept word the one asked for
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !returned | (stale != 2'd0) | current_pending | next_pending);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !accept | (current_valid ? next_pending : current_pending));
-
-  // The count of words to drop never overflows
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !load | (3'(stale) + 3'(current_pending) + 3'(next_pending) <= 3'd3));
 
 endmodule
