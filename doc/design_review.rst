@@ -12,8 +12,9 @@ Every fix is in PIC specification and plan or PIC ports and registers.
 The last column names the testbench run (by its +test name), the run record in
 runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
 covers the row. Every bench run named here passed on the RTL, on the
-synthesized netlist and on the routed netlist in the whole sign-off of run 04,
-and the layout checks named here passed in the same run (see runs/).
+synthesized netlist and on the routed netlist in the whole sign-offs of runs
+04 and 07, and the layout checks named here passed in the same runs (see
+runs/).
 
 .. list-table::
    :header-rows: 1

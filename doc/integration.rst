@@ -102,7 +102,8 @@ TopMetal1 strap of the block, with the chip's straps taken to be at most
 TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, 18 for each rail. The
 drop on the chip's grid down to those crossings adds to the block's, so the
 chip must budget its own share on top of the block's figure. At 36.4 mW on the
-workload the block's own drop is 0.77 mV or 0.064% (sign-off of power and ir on the run 04 layout with these feed points), which leaves
+workload the block's own drop is 0.85 mV or 0.070% (run 07 in runs/), which
+leaves
 nearly all of the 3% to the chip.
 
 

@@ -738,3 +738,9 @@ sign-off of the routed block. The synthesized standard-cell area at freeze is
 utilization it gives the die outline of 1,407.15 x 1,829.295 um given under
 Outline. From here on an RTL change needs a reason from a report, a review or
 a failing test, and is recorded in runs/.
+
+One change has been made since. Commit eda8752 moved the code-window logic
+that the replica and correlator lanes held twice into pic_code_window, because
+the duplicate-code report showed the two copies. It keeps every register,
+clock and reset, and the equivalence checker proved the synthesized netlist of
+the new RTL equal to the frozen RTL (run 06 in runs/).

@@ -65,11 +65,30 @@ last pass.
      - 0
      - 0
      - 972,498
+   * - 06 shared window module, make signoff
+     - eda8752
+     - sign-off, FAIL (record only), own checks pass
+     - +1.377
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 965,005
+   * - 07 same layout, whole sign-off with --record
+     - eda8752
+     - sign-off, PASS
+     - +1.377
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 965,005
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
-04-signoff-pass.rst, 05-clean-signoff.rst, with the sign-off output of runs 04
-and 05 in 04-signoff-excerpt.txt and 05-signoff-excerpt.txt and the loop table
-in 04-loops.txt. pic.png is the routed layout of runs 04 and 05 and
-place_congestion.png the congestion map after placement of the same build.
-signoff.csv holds the main figures of run 04, recorded by sign-off, which run
-05 met.
+04-signoff-pass.rst, 05-clean-signoff.rst and 06-window-module.rst (runs 06
+and 07), with the sign-off output of runs 04, 05 and 07 in the
+NN-signoff-excerpt.txt files and the loop tables of runs 04 and 07 in
+04-loops.txt and 07-loops.txt. pic.png is the routed layout of runs 06 and 07
+and place_congestion.png the congestion map after placement of the same
+build.
+signoff.csv holds the main figures of run 07, recorded by sign-off.
