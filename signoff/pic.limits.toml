@@ -75,3 +75,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_block_interval"    # FIGURE block_interval from the workload run
 max = 4300
+
+# Outline at RTL freeze: W x 1.3 W at 54% starting utilization,
+# 1,407.15 x 1,829.295 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 2574100
