@@ -10,7 +10,7 @@ LANES ?= 4
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
-VIEWS_DIR := $(BUILD)/views
+HANDOFF_DIR := $(BUILD)/handoff
 STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr ' ' '\n' | grep -v -e '^[+-]' -e '^$$')
@@ -18,11 +18,11 @@ SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco gds views picture signoff ci-flow bench bench-lanes power-sources check-power-sources \
+.PHONY: all synth floorplan place cts route eco gds handoff views picture signoff release ci-flow bench bench-lanes power-sources check-power-sources \
         equiv-synth equiv-place check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
-all: views picture
+all: handoff picture
 
 # Stamps
 define stamp
@@ -85,16 +85,26 @@ gds: $(LAYOUT_DIR)/pic.gds
 $(LAYOUT_DIR)/pic.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd out=$@ -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
-# Hand-off views
-views: $(VIEWS_DIR)/pic.lef
-$(VIEWS_DIR)/pic.lef: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/pic.gds $(LAYOUT_DIR)/pic.pins $(VIEWS_DIR)/
-	for corner in slow fast; do \
-	    PIC_VIEW_CORNER=$$corner PIC_VIEWS_DIR=$(VIEWS_DIR) PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) \
-	    PIC_NETLIST=$(SYNTH_DIR)/pic.v PIC_SDC=$(SDC) PIC_STAGE_IN=$(LAYOUT_DIR)/final.odb PIC_TREE_BUILT=1 \
-	        $(call PNR_RUN,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+# Hand-off views: abstract, netlist and both corners' SPEF from the final
+# DEF, then each corner's Liberty and each mode's constraints in a session
+# of their own
+HANDOFF_VIEWS := pic.gds pic.lef pic.def pic.v pic.pins pic_slow.lib pic_fast.lib pic_slow.spef pic_fast.spef \
+                 pic_func.sdc pic_shift.sdc
+handoff views: $(HANDOFF_DIR)/pic.lef
+
+$(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/pic.gds $(LAYOUT_DIR)/pic.pins $(HANDOFF_DIR)/
+	for step in layout slow fast shift; do \
+	    PIC_VIEW_STEP=$$step PIC_VIEWS_DIR=$(HANDOFF_DIR) PIC_DEF=$(LAYOUT_DIR)/final.def PIC_SDC=$(SDC) \
+	        $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$step.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/views_$$step.log; exit 1; }; \
 	done
+	rm -rf $(HANDOFF_DIR)/work
+	cd $(HANDOFF_DIR) && ls $(HANDOFF_VIEWS) > /dev/null && mkdir -p logs && mv views_*.log logs/
 
 # Pictures, drawn from the DEF
 picture: $(LAYOUT_DIR)/pic.png
@@ -146,9 +156,14 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 	@diff -q -I '^# Generated' signoff/pic_power.toml $(BUILD)/pic_power.toml || \
 	    { echo "signoff/pic_power.toml is stale: run make power-sources"; exit 1; }
 
-# Sign-off: the command on the final layout, then the project's own checks
-signoff: gds views picture check-power-sources
-	signoff run signoff/pic.toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+# Sign-off: the command on the final layout, then the project's own checks;
+# make release holds the run to the release bars
+SIGNOFF_FLAGS ?=
+signoff: gds handoff picture check-power-sources
+	signoff run signoff/pic.toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(STAMPS) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(STAMPS) $(BUILD)/equiv

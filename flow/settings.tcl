@@ -16,6 +16,10 @@ set corner_macros {
     slow slow_1p08V_125C
     fast fast_1p32V_m55C
 }
+set corner_cap_scale {
+    slow 1.12
+    fast 0.88
+}
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
 
