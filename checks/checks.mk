@@ -8,12 +8,11 @@ CHECK_NETLIST ?= build/layout/final.v
 CHECK_DEF ?= build/layout/final.def
 CHECK_GDS ?= build/layout/pic.gds
 CHECK_LANES ?= $(if $(LANES),$(LANES),4)
-CHECK_SPEF_SLOW ?= build/views/pic_slow.spef
-CHECK_SPEF_FAST ?= build/views/pic_fast.spef
+CHECK_VIEWS_DIR ?= build/handoff
 
-.PHONY: checks check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree
+.PHONY: checks check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults
 
-checks: check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree
+checks: check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults
 
 check-reset-x: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/reset_x $(CHECK_NETLIST)
@@ -24,11 +23,23 @@ check-latency: $(CHECK_NETLIST)
 check-scan: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/scan_shift $(CHECK_NETLIST)
 
-check-loops: $(CHECK_NETLIST)
-	PIC_NETLIST=$(CHECK_NETLIST) PIC_SPEF=$(CHECK_SPEF_SLOW) PIC_LANES=$(CHECK_LANES) $(CHECK_OPENROAD) checks/loops.tcl
+# Timed on the hand-off netlist and SPEF, as sign-off times the block
+check-loops:
+	PIC_VIEWS=$(CHECK_VIEWS_DIR) PIC_LANES=$(CHECK_LANES) $(CHECK_OPENROAD) checks/loops.tcl
 
 check-tm2: $(CHECK_GDS)
 	$(CHECK_PYTHON) checks/no_tm2.py $(CHECK_GDS)
 
-check-clock-tree: $(CHECK_DEF)
-	PIC_DEF=$(CHECK_DEF) PIC_NETLIST=$(CHECK_NETLIST) PIC_SPEF_SLOW=extract PIC_SPEF_FAST=extract $(CHECK_OPENROAD) checks/clock_tree.tcl
+check-clock-tree:
+	PIC_VIEWS=$(CHECK_VIEWS_DIR) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# Hand-off views read together, and the same check on damaged copies of them.
+# A view kept elsewhere takes its own option, such as --def FILE.
+CHECK_VIEWS_OPTIONS ?=
+
+check-views:
+	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_OPTIONS)
+
+check-views-faults:
+	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_OPTIONS)" \
+	    $(CHECK_PYTHON) -m pytest -p no:cacheprovider -q -rA checks/test_views.py

@@ -1,11 +1,11 @@
-# Clock tree figures of the routed block: clock arrival at every register and
-# memory clock pin of clk and cfg_clk at the slow and fast corners, the
-# memories' clock offset from the registers, and the core utilization from the DEF.
+# Clock tree figures of the routed block at the slow and fast corners: clock
+# arrival at every register and memory clock pin of clk and cfg_clk, the
+# earliest and latest registers, the memories' advance on the register mean,
+# and the clock skew on the ten worst setup (slow) or hold (fast) paths.
 #
-# Environment: PIC_DEF (default build/layout/final.def), PIC_SPEF_SLOW and
-# PIC_SPEF_FAST (default the SPEF of that corner in build/layout, none, or
-# extract to extract the DEF here),
-# PIC_SDC (default constraints/pic.sdc, read in mode func), PIC_CHECKS_DIR.
+# Arrivals are the mid-point of the early and late arrival, so the 5% derates
+# cancel. The block is read as sign-off reads it (load_views in common.tcl).
+# Environment: PIC_VIEWS (default build/handoff), PIC_SDC, PIC_CHECKS_DIR.
 # Run from the project root: openroad -no_init -exit checks/clock_tree.tcl
 # Each corner runs in a session of its own (PIC_CORNER), so that no figure
 # mixes corners.
@@ -20,124 +20,94 @@ proc statistics {values} {
     list $low $high $mean
 }
 
-proc spef_for {corner} {
-    set spef [env_or PIC_SPEF_[string toupper $corner] ""]
-    if {$spef ne ""} {
-        return $spef
+proc arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Clock pin of the register or memory behind a path's start or end pin
+proc clock_pin_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
     }
-    set found [glob -nocomplain build/layout/*${corner}*.spef]
-    if {[llength $found] != 1} {
-        verdict 0 "no single $corner-corner SPEF in build/layout (found [llength $found]); set PIC_SPEF_[string toupper $corner]"
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $candidate lib_pin_name] in {CLK A_CLK}} {
+            return $candidate
+        }
     }
-    return [lindex $found 0]
+    return ""
 }
 
 # One corner in this session
 proc measure {corner out} {
-    # Kit files as the layout reads them
-    source flow/settings.tcl
-    set cells [dict get $corner_cells $corner]
-    set memories [dict get $corner_macros $corner]
-    set def [env_or PIC_DEF build/layout/final.def]
-    if {![file exists $def]} {
-        verdict 0 "DEF $def not found"
-    }
-    set spef [spef_for $corner]
-    if {$spef ni {none extract} && ![file exists $spef]} {
-        verdict 0 "SPEF $spef not found"
-    }
-
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach macro $macro_masters {
-        read_lef $pdk_ref/sg13g2_sram/lef/$macro.lef
-    }
-    read_liberty $pdk_ref/sg13g2_stdcell/lib/$cells.lib
-    foreach macro $macro_masters {
-        read_liberty $pdk_ref/sg13g2_sram/lib/${macro}_$memories.lib
-    }
-    read_def $def
-
-    set ::PIC_MODE func
-    set ::clock_tree_built 1
-    read_sdc [env_or PIC_SDC constraints/pic.sdc]
-    set parasitics none
-    if {$spef eq "extract"} {
-        # The hand-off SPEF names nets as the netlist does, not as the DEF
-        # does, so the DEF is extracted here with the platform's rules
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        set parasitics "extracted from the DEF with rcx_patterns.rules"
-    } elseif {$spef ne "none"} {
-        read_spef $spef
-        set parasitics "$spef ([require_annotation $spef])"
-    }
-
-    # Utilization: standard cells (no fill or decap) and macros over the core
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set cell_area 0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-            set cell_area [expr {$cell_area + $area}]
-        }
-    }
-    set core [$block getCoreArea]
-    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-    if {$core_area <= 0} {
-        verdict 0 "the DEF has no core area"
-    }
-
+    set parasitics [load_views $corner]
     set report [open $out/clock_tree_$corner.txt w]
-    puts $report "corner $corner, DEF $def, parasitics $parasitics"
-    puts $report [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-        [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+    puts $report "corner $corner, parasitics $parasitics"
 
-    # Late (max) rise arrival at every clock pin, with the 5% derates of the SDC
     set missing {}
+    set means [dict create]
     foreach clock {clk cfg_clk} {
-        set register_arrivals {}
+        set arrivals {}
         foreach pin [all_registers -rise_clock $clock -clock_pins] {
-            lappend register_arrivals [get_property $pin arrival_max_rise]
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            lappend arrivals [list [get_full_name $pin] [arrival $pin]]
         }
-        set memory_arrivals [dict create]
+        if {[llength $arrivals] == 0} {
+            lappend missing $clock
+            continue
+        }
+        set arrivals [lsort -real -index 1 $arrivals]
+        lassign [statistics [lmap item $arrivals { lindex $item 1 }]] low high mean
+        dict set means $clock $mean
+        puts $report [format "%s registers: %d clock pins, arrival min %.3f max %.3f mean %.3f ns, skew %.3f ns" \
+            $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+        foreach {side items} [list earliest [lrange $arrivals 0 2] latest [lreverse [lrange $arrivals end-2 end]]] {
+            foreach item $items {
+                puts $report [format "  %-8s %.3f ns  %s" $side [lindex $item 1] [lindex $item 0]]
+            }
+        }
+
+        # Memories, hung on the tree ahead of the registers on purpose
         foreach inst [get_cells -hierarchical *] {
             if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} continue
             foreach pin [get_pins -of_objects $inst] {
                 if {[get_property $pin lib_pin_name] ne "A_CLK"} continue
                 set clocks [lmap item [get_property $pin clocks] { get_full_name $item }]
                 if {$clocks eq [list $clock]} {
-                    dict set memory_arrivals [get_full_name $inst] [get_property $pin arrival_max_rise]
+                    set memory [arrival $pin]
+                    puts $report [format "  memory   %.3f ns  %s, ahead of the register mean by %.3f ns" \
+                        $memory [get_full_name $inst] [expr {$mean - $memory}]]
                 }
             }
         }
-        if {[llength $register_arrivals] == 0} {
-            lappend missing $clock
-            continue
-        }
-        lassign [statistics $register_arrivals] low high mean
-        puts $report [format "%s registers: %d clock pins, arrival min %.3f max %.3f mean %.3f ns, spread %.3f ns" \
-            $clock [llength $register_arrivals] $low $high $mean [expr {$high - $low}]]
-        if {[dict size $memory_arrivals]} {
-            lassign [statistics [dict values $memory_arrivals]] memory_low memory_high memory_mean
-            puts $report [format "%s memories: %d clock pins, arrival min %.3f max %.3f mean %.3f ns, ahead of the register mean by %.3f ns" \
-                $clock [dict size $memory_arrivals] $memory_low $memory_high $memory_mean [expr {$mean - $memory_mean}]]
-            dict for {name arrival} $memory_arrivals {
-                puts $report [format "  %-14s arrival %.3f ns, ahead by %.3f ns" $name $arrival [expr {$mean - $arrival}]]
-            }
-        } else {
-            puts $report "$clock memories: none"
-        }
     }
-    close $report
     if {[llength $missing]} {
+        close $report
         verdict 0 "corner $corner: no register sinks on [join $missing {, }]"
     }
+
+    # Skew on the worst paths: capture less launch arrival, so a positive
+    # figure helps setup and costs hold
+    set delay [expr {$corner eq "slow" ? "max" : "min"}]
+    set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+    puts $report "ten worst $check endpoints: slack, launch and capture clock arrival, skew (ns)"
+    # Path ends lapse once arrivals are asked for, so they are read first
+    set paths {}
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        set clock [$end target_clk]
+        set clock [expr {$clock eq "NULL" ? "clk" : [get_full_name $clock]}]
+        lappend paths [list [get_property $end slack] [get_property $end startpoint] [get_property $end endpoint] $clock]
+    }
+    foreach path [lrange [lsort -real -index 0 $paths] 0 9] {
+        lassign $path slack start finish clock
+        set launch_pin [clock_pin_of $start]
+        set capture_pin [clock_pin_of $finish]
+        set launch [expr {$launch_pin eq "" ? [dict get $means $clock] : [arrival $launch_pin]}]
+        set capture [expr {$capture_pin eq "" ? [dict get $means $clock] : [arrival $capture_pin]}]
+        puts $report [format "  %7.3f %7.3f %7.3f %7.3f  %s -> %s" $slack $launch $capture \
+            [expr {$capture - $launch}] [get_full_name $start] [get_full_name $finish]]
+    }
+    puts $report "  (a port stands at the register mean of its clock)"
+    close $report
 }
 
 proc run {} {

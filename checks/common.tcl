@@ -33,3 +33,42 @@ proc require_annotation {spef} {
     }
     return "$none of $nets nets unannotated"
 }
+
+# The hand-off netlist with a corner's SPEF, read as sign-off times the block:
+# the kit's libraries, the functional constraints with the project's port
+# drivers, propagated clocks and on-chip variation with pessimism removal.
+# The SPEF is read again after the constraints, since their loads would
+# otherwise miss the reduced wire models.
+proc load_views {corner} {
+    set views [env_or PIC_VIEWS build/handoff]
+    set netlist $views/pic.v
+    set spef $views/pic_$corner.spef
+    foreach file [list $netlist $spef] {
+        if {![file exists $file]} {
+            verdict 0 "$file not found (make handoff)"
+        }
+    }
+    uplevel #0 source flow/settings.tcl
+    global tech_lef cell_lef macro_masters pdk_ref corner_cells corner_macros
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach macro $macro_masters {
+        read_lef $pdk_ref/sg13g2_sram/lef/$macro.lef
+    }
+    read_liberty $pdk_ref/sg13g2_stdcell/lib/[dict get $corner_cells $corner].lib
+    foreach macro $macro_masters {
+        read_liberty $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $corner_macros $corner].lib
+    }
+    read_verilog $netlist
+    link_design pic
+    read_spef $spef
+
+    set ::PIC_MODE func
+    set ::clock_tree_built 1
+    read_sdc [env_or PIC_SDC constraints/pic.sdc]
+    read_spef $spef
+    if {[sta::operating_condition_analysis_type] ne "on_chip_variation" || ![sta::crpr_enabled]} {
+        verdict 0 "the timer is not in on-chip variation with pessimism removal"
+    }
+    return "$spef ([require_annotation $spef])"
+}

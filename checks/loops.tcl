@@ -2,10 +2,10 @@
 # code NCO phase and accumulate-and-dump register bit, each timed from its own
 # clock pin back to its own data pin.
 #
-# Environment: PIC_NETLIST (default build/layout/final.v), PIC_SPEF (default
-# the slow-corner SPEF in build/layout, or none to run without parasitics),
-# PIC_SDC (default constraints/pic.sdc, read in mode func), PIC_LANES (replica
-# lanes, default 4), PIC_CHECKS_DIR (report folder).
+# Environment: PIC_VIEWS (hand-off views, default build/handoff; the netlist
+# and the slow SPEF are read), PIC_SDC (default constraints/pic.sdc, read in
+# mode func), PIC_LANES (replica lanes, default 4), PIC_CHECKS_DIR (report
+# folder).
 # Run from the project root: openroad -no_init -exit checks/loops.tcl
 
 set check_name loops
@@ -49,55 +49,10 @@ proc path_problem {ends period} {
 }
 
 proc run {} {
-    set netlist [env_or PIC_NETLIST build/layout/final.v]
     set lanes [env_or PIC_LANES 4]
     set out [file join [env_or PIC_CHECKS_DIR build/checks] loops]
     file mkdir $out
-
-    if {![file exists $netlist]} {
-        verdict 0 "netlist $netlist not found"
-    }
-    set spef [env_or PIC_SPEF ""]
-    if {$spef eq ""} {
-        set found [glob -nocomplain build/layout/*slow*.spef]
-        if {[llength $found] == 0} {
-            set found [glob -nocomplain build/layout/*.spef]
-        }
-        if {[llength $found] != 1} {
-            verdict 0 "no single slow-corner SPEF in build/layout (found [llength $found]); set PIC_SPEF"
-        }
-        set spef [lindex $found 0]
-    }
-    if {$spef ne "none" && ![file exists $spef]} {
-        verdict 0 "SPEF $spef not found"
-    }
-
-    # Slow corner, kit files as the layout reads them
-    source flow/settings.tcl
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach macro $macro_masters {
-        read_lef $pdk_ref/sg13g2_sram/lef/$macro.lef
-    }
-    read_liberty $pdk_ref/sg13g2_stdcell/lib/[dict get $corner_cells slow].lib
-    foreach macro $macro_masters {
-        read_liberty $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $corner_macros slow].lib
-    }
-    read_verilog $netlist
-    link_design pic
-
-    # Functional mode; a routed netlist has its tree, so clocks are propagated
-    set ::PIC_MODE func
-    set ::clock_tree_built [expr {$spef ne "none"}]
-    read_sdc [env_or PIC_SDC constraints/pic.sdc]
-    if {$spef ne "none"} {
-        read_spef $spef
-        set annotation [require_annotation $spef]
-    }
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
+    set parasitics [load_views slow]
 
     set clock [get_clocks clk]
     set period [get_property $clock period]
@@ -214,8 +169,7 @@ proc run {} {
 
     # Table
     set table [open $out/loops.txt w]
-    set parasitics [expr {$spef eq "none" ? "none" : "$spef ($annotation)"}]
-    set heading "Single-cycle loops of $netlist, slow corner (1.08 V, 125 C), clk [format %.4f $period] ns, parasitics $parasitics"
+    set heading "Single-cycle loops at the slow corner (1.08 V, 125 C), clk [format %.4f $period] ns, parasitics $parasitics"
     foreach channel [list stdout $table] {
         puts $channel $heading
         puts $channel "Slack: worst bit from its own output to its own input, and worst path from any bit of the register to any bit (ns)"

@@ -1,0 +1,1854 @@
+#!/usr/bin/env python3
+# The hand-off views read together: every item fails where two views disagree.
+
+import argparse
+import csv
+import fnmatch
+import os
+import re
+import sys
+import time
+import xml.etree.ElementTree as ElementTree
+
+CHECK = "views"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DESIGN = "pic"
+CLOCKS = ("clk", "cfg_clk")
+PERIODS = {"func": {"clk": 8.6957, "cfg_clk": 20.0}, "shift": {"clk": 50.0, "cfg_clk": 50.0}}
+CASE_VALUES = {"func": "0", "shift": "1"}
+TEST_PINS = ("scan_en", "test_mode")
+CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
+SETUP_UNCERTAINTY = 0.03
+HOLD_UNCERTAINTY = 0.05
+SLACK_FIGURE = "setup_slack_ns"
+SLACK_ALLOWANCE = 0.05
+SIZE_TOLERANCE = 0.001
+GDS_TOLERANCE = 1.0
+
+FILES = {
+    "gds": "pic.gds",
+    "lef": "pic.lef",
+    "def": "pic.def",
+    "verilog": "pic.v",
+    "pins": "pic.pins",
+    "lib_slow": "pic_slow.lib",
+    "lib_fast": "pic_fast.lib",
+    "spef_slow": "pic_slow.spef",
+    "spef_fast": "pic_fast.spef",
+    "sdc_func": "pic_func.sdc",
+    "sdc_shift": "pic_shift.sdc",
+}
+
+
+class ViewError(Exception):
+    pass
+
+
+def short(names, count=6):
+    names = sorted(names)
+    text = ", ".join(names[:count])
+    if len(names) > count:
+        text += f" and {len(names) - count} more"
+    return text
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise ViewError(f"{where}: '{text}' is not a number")
+
+
+def opened(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} not found")
+    return open(path, encoding="utf-8")
+
+
+# Pin-order file
+
+def read_pins(path):
+    sides = {}
+    order = {}
+    side = None
+    with opened(path) as handle:
+        for line_number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line:
+                continue
+            if line.startswith("#"):
+                match = re.fullmatch(r"#\s*([NSEW])", line)
+                if not match:
+                    raise ViewError(f"{path}:{line_number}: '{line}' is not a side header (#N, #S, #E or #W)")
+                side = match.group(1)
+                if side in order:
+                    raise ViewError(f"{path}:{line_number}: side {side} appears twice")
+                order[side] = []
+                continue
+            if side is None:
+                raise ViewError(f"{path}:{line_number}: port {line} before the first side header")
+            if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", line):
+                raise ViewError(f"{path}:{line_number}: '{line}' is not a port name")
+            if line in sides:
+                raise ViewError(f"{path}:{line_number}: {line} is listed twice")
+            sides[line] = side
+            order[side].append(line)
+    if not sides:
+        raise ViewError(f"{path} lists no port")
+    return {"sides": sides, "order": order}
+
+
+# LEF
+
+def lef_tokens(path):
+    tokens = []
+    with opened(path) as handle:
+        for line_number, raw in enumerate(handle, 1):
+            line = raw.split("#", 1)[0].replace(";", " ; ")
+            tokens.extend((word, line_number) for word in line.split())
+    return tokens
+
+
+def read_lef(path):
+    tokens = lef_tokens(path)
+    macros = {}
+    position = 0
+
+    def statement():
+        nonlocal position
+        words = []
+        while position < len(tokens) and tokens[position][0] != ";":
+            words.append(tokens[position][0])
+            position += 1
+        if position >= len(tokens):
+            raise ViewError(f"{path}: statement '{' '.join(words[:4])}' has no ';'")
+        position += 1
+        return words
+
+    def block_end(name):
+        nonlocal position
+        word, line_number = tokens[position]
+        position += 1
+        if name is not None:
+            if position >= len(tokens) or tokens[position][0] != name:
+                raise ViewError(f"{path}:{line_number}: END of {name} does not name it")
+            position += 1
+
+    def geometry(pin, owner):
+        nonlocal position
+        layer = None
+        while position < len(tokens):
+            word, line_number = tokens[position]
+            if word == "END":
+                block_end(None)
+                return
+            words = statement()
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON"):
+                values = [w for w in words[1:] if w != "MASK"]
+                if words[1] == "MASK":
+                    values = words[3:]
+                coordinates = [number(v, f"{path}:{line_number}") for v in values]
+                if layer is None:
+                    raise ViewError(f"{path}:{line_number}: {words[0]} before any LAYER")
+                xs, ys = coordinates[0::2], coordinates[1::2]
+                if pin is not None:
+                    pin["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            elif words[0] in ("VIA", "WIDTH", "CLASS", "SPACING", "DESIGNRULEWIDTH", "EXCEPTPGNET"):
+                continue
+            else:
+                raise ViewError(f"{path}:{line_number}: '{' '.join(words[:4])}' is not understood in {owner}")
+        raise ViewError(f"{path}: {owner} has no END")
+
+    def pin_block(macro):
+        nonlocal position
+        name, line_number = tokens[position]
+        position += 1
+        pin = {"direction": None, "use": "SIGNAL", "shapes": [], "line": line_number}
+        while position < len(tokens):
+            word, line_number = tokens[position]
+            if word == "END":
+                block_end(name)
+                if name in macro["pins"]:
+                    raise ViewError(f"{path}:{pin['line']}: PIN {name} appears twice")
+                macro["pins"][name] = pin
+                return
+            if word == "PORT":
+                position += 1
+                geometry(pin, f"PORT of {name}")
+                continue
+            words = statement()
+            if words[0] == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE":
+                pin["use"] = words[1].upper()
+            elif words[0].startswith("ANTENNA") or words[0] in (
+                    "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "PROPERTY"):
+                continue
+            else:
+                raise ViewError(f"{path}:{line_number}: '{' '.join(words[:4])}' is not understood in PIN {name}")
+        raise ViewError(f"{path}: PIN {name} has no END")
+
+    def macro_block():
+        nonlocal position
+        name, line_number = tokens[position]
+        position += 1
+        macro = {"name": name, "pins": {}, "class": None, "size": None, "origin": (0.0, 0.0), "foreign": None}
+        while position < len(tokens):
+            word, line_number = tokens[position]
+            where = f"{path}:{line_number}"
+            if word == "END":
+                block_end(name)
+                macros[name] = macro
+                return
+            if word == "PIN":
+                position += 1
+                pin_block(macro)
+                continue
+            if word == "OBS":
+                position += 1
+                geometry(None, "OBS")
+                continue
+            words = statement()
+            if words[0] == "CLASS":
+                macro["class"] = " ".join(words[1:])
+            elif words[0] == "SIZE":
+                if len(words) != 4 or words[2] != "BY":
+                    raise ViewError(f"{where}: SIZE statement '{' '.join(words)}' is not 'SIZE w BY h'")
+                macro["size"] = (number(words[1], where), number(words[3], where))
+            elif words[0] == "ORIGIN":
+                macro["origin"] = (number(words[1], where), number(words[2], where))
+            elif words[0] == "FOREIGN":
+                macro["foreign"] = words[1:]
+            elif words[0] in ("SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ", "LEQ", "FIXEDMASK"):
+                continue
+            else:
+                raise ViewError(f"{where}: '{' '.join(words[:4])}' is not understood in MACRO {name}")
+        raise ViewError(f"{path}: MACRO {name} has no END")
+
+    while position < len(tokens):
+        word, line_number = tokens[position]
+        if word == "MACRO":
+            position += 1
+            macro_block()
+        elif word in ("UNITS", "PROPERTYDEFINITIONS"):
+            while position < len(tokens) and not (tokens[position][0] == "END" and tokens[position + 1][0] == word):
+                position += 1
+            position += 2
+        elif word == "END" and position + 1 < len(tokens) and tokens[position + 1][0] == "LIBRARY":
+            position += 2
+        elif word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+            statement()
+        else:
+            raise ViewError(f"{path}:{line_number}: '{word}' is not understood at the top of a block LEF")
+    if not macros:
+        raise ViewError(f"{path} holds no MACRO")
+    return macros
+
+
+# DEF: the header and the PINS section
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def(path):
+    design = None
+    units = None
+    die = None
+    pins_declared = None
+    pins_text = []
+    in_pins = False
+    finished = False
+    with opened(path) as handle:
+        for raw in handle:
+            line = raw.strip()
+            if in_pins:
+                if line.startswith("END PINS"):
+                    finished = True
+                    break
+                pins_text.append(line)
+                continue
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+            elif line.startswith("UNITS DISTANCE MICRONS"):
+                units = number(line.split()[3], f"{path} UNITS")
+            elif line.startswith("DIEAREA"):
+                points = [(float(x), float(y)) for x, y in re.findall(r"\(\s*(-?[\d.]+)\s+(-?[\d.]+)\s*\)", line)]
+                if len(points) != 2:
+                    raise ViewError(f"{path}: DIEAREA '{line}' is not one rectangle")
+                die = points
+            elif re.match(r"PINS\s+\d+\s*;", line):
+                pins_declared = int(line.split()[1])
+                in_pins = True
+    if design is None or units is None or die is None:
+        raise ViewError(f"{path}: DESIGN, UNITS or DIEAREA missing before PINS")
+    if not finished:
+        raise ViewError(f"{path} has no complete PINS section")
+    scale = 1.0 / units
+    die_box = (min(die[0][0], die[1][0]) * scale, min(die[0][1], die[1][1]) * scale,
+               max(die[0][0], die[1][0]) * scale, max(die[0][1], die[1][1]) * scale)
+
+    pins = {}
+    for entry in " ".join(pins_text).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ViewError(f"{path}: PINS entry '{' '.join(words[:6])}' does not start with '- name'")
+        name = words[1]
+        pin = {"direction": None, "use": "SIGNAL", "special": False, "ports": []}
+        port = None
+        for option in " ".join(words[2:]).split("+"):
+            parts = option.split()
+            if not parts:
+                continue
+            keyword = parts[0]
+            if keyword == "PORT" or (port is None and keyword in ("LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER")):
+                port = {"shapes": [], "location": None}
+                pin["ports"].append(port)
+                if keyword == "PORT":
+                    continue
+            where = f"{path}: pin {name}"
+            if keyword == "NET":
+                continue
+            if keyword == "SPECIAL":
+                pin["special"] = True
+            elif keyword == "DIRECTION":
+                pin["direction"] = parts[1].lower()
+            elif keyword == "USE":
+                pin["use"] = parts[1].upper()
+            elif keyword in ("LAYER", "POLYGON"):
+                coordinates = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", " ".join(parts[2:]))]
+                if "MASK" in parts or "SPACING" in parts or "DESIGNRULEWIDTH" in parts:
+                    raise ViewError(f"{where}: '{option.strip()}' uses a LAYER option this check does not read")
+                xs, ys = coordinates[0::2], coordinates[1::2]
+                if len(xs) < 2 or len(xs) != len(ys):
+                    raise ViewError(f"{where}: shape '{option.strip()}' is not understood")
+                port["shapes"].append((parts[1], (min(xs), min(ys), max(xs), max(ys))))
+            elif keyword in ("PLACED", "FIXED", "COVER"):
+                match = re.fullmatch(r"\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", option.strip())
+                if not match or match.group(3) not in ORIENTATIONS:
+                    raise ViewError(f"{where}: location '{option.strip()}' is not understood")
+                port["location"] = (int(match.group(1)), int(match.group(2)), match.group(3))
+            elif keyword in ("VIA",) or keyword.startswith("ANTENNA") or keyword in (
+                    "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"):
+                continue
+            else:
+                raise ViewError(f"{where}: '+ {option.strip()}' is not understood")
+        # Absolute shapes in um
+        for port in pin["ports"]:
+            if port["location"] is None:
+                raise ViewError(f"{path}: pin {name} has a port without a location")
+            x0, y0, orientation = port["location"]
+            placed = []
+            for layer, (x1, y1, x2, y2) in port["shapes"]:
+                a = ORIENTATIONS[orientation](x1, y1)
+                b = ORIENTATIONS[orientation](x2, y2)
+                placed.append((layer, ((x0 + min(a[0], b[0])) * scale, (y0 + min(a[1], b[1])) * scale,
+                                       (x0 + max(a[0], b[0])) * scale, (y0 + max(a[1], b[1])) * scale)))
+            port["placed"] = placed
+        if name in pins:
+            raise ViewError(f"{path}: pin {name} appears twice")
+        pins[name] = pin
+    if len(pins) != pins_declared:
+        raise ViewError(f"{path}: PINS declares {pins_declared} pins and holds {len(pins)}")
+    return {"design": design, "die": die_box, "pins": pins}
+
+
+# Verilog netlist
+
+def bits(name, width_range):
+    if width_range is None:
+        return [name]
+    low, high = sorted(width_range)
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_verilog(path):
+    with opened(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"(?m)(^|\s)//.*$", r"\1", text)
+    text = re.sub(r"\bendmodule\b", ";endmodule;", text)
+    modules = {}
+    module = None
+    declaration = re.compile(r"(input|output|inout|wire|tri|supply0|supply1)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", re.S)
+    instance = re.compile(r"(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
+    for statement in text.split(";"):
+        body = statement.strip()
+        if not body:
+            continue
+        if body == "endmodule":
+            module = None
+            continue
+        if body.startswith("module "):
+            match = re.match(r"module\s+(\\\S+|[\w$]+)\s*(?:\((.*)\))?$", body, re.S)
+            if not match:
+                raise ViewError(f"{path}: module header '{body[:60]}' is not understood")
+            name = plain(match.group(1))
+            header = match.group(2) or ""
+            if re.search(r"\b(input|output|inout)\b", header):
+                raise ViewError(f"{path}: module {name} has an ANSI header, which this check does not read")
+            module = {"name": name, "order": [plain(p) for p in header.split(",") if p.strip()],
+                      "ports": {}, "nets": set(), "instances": {}, "cells": set()}
+            modules[name] = module
+            continue
+        if module is None:
+            raise ViewError(f"{path}: '{body[:60]}' outside a module")
+        match = declaration.match(body)
+        if match:
+            kind = match.group(1)
+            width_range = (int(match.group(2)), int(match.group(3))) if match.group(2) else None
+            for name in match.group(4).split(","):
+                name = plain(name)
+                if not name:
+                    continue
+                expanded = bits(name, width_range)
+                if kind in ("input", "output", "inout"):
+                    module["ports"][name] = {"direction": kind, "bits": expanded}
+                module["nets"].update(expanded)
+            continue
+        if body.startswith("assign "):
+            continue
+        match = instance.match(body)
+        if not match or match.group(1).startswith("#") or "#(" in body.split("(")[0]:
+            raise ViewError(f"{path}: statement '{body[:60]}' is not understood")
+        pins = set(plain(p) for p in re.findall(r"\.(\\\S+\s|[\w$]+)\s*\(", match.group(3)))
+        module["instances"][plain(match.group(2))] = (match.group(1), pins)
+        module["cells"].add(match.group(1))
+    if DESIGN not in modules:
+        raise ViewError(f"{path} has no module {DESIGN}")
+    instantiated = set()
+    for candidate in modules.values():
+        instantiated.update(candidate["cells"])
+    tops = [name for name in modules if name not in instantiated]
+    if tops != [DESIGN]:
+        raise ViewError(f"{path}: the top modules are {tops}, expected only {DESIGN}")
+    top = modules[DESIGN]
+    missing = [p for p in top["order"] if p not in top["ports"]]
+    if missing:
+        raise ViewError(f"{path}: ports without a direction: {short(missing)}")
+    directions = {}
+    for name in top["order"]:
+        for bit in top["ports"][name]["bits"]:
+            directions[bit] = top["ports"][name]["direction"]
+    if not directions:
+        raise ViewError(f"{path}: module {DESIGN} has no port")
+    buses = {name: top["ports"][name]["bits"] for name in top["order"]}
+    return {"directions": directions, "buses": buses, "nets": top["nets"], "instances": top["instances"]}
+
+
+# Liberty
+
+LIBERTY_TOKEN = re.compile(r'(\s+)|(/\*.*?\*/)|(\\\r?\n)|("(?:[^"\\\n]|\\.)*")|([(){}:;,])|([^\s(){}:;,"\\]+)|(.)', re.S)
+LIBERTY_GROUPS = {
+    "library", "lu_table_template", "type", "cell", "pg_pin", "pin", "bus", "timing",
+    "cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint",
+}
+TABLE_GROUPS = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+DELAY_TABLES = ("cell_rise", "cell_fall")
+
+
+class Group:
+    def __init__(self, name, args, line):
+        self.name = name
+        self.args = args
+        self.line = line
+        self.attributes = {}
+        self.complex = []
+        self.groups = []
+
+    def complex_attribute(self, name):
+        found = [args for key, args in self.complex if key == name]
+        return found[-1] if found else None
+
+
+def liberty_tokens(path):
+    with opened(path) as handle:
+        text = handle.read()
+    tokens = []
+    line = 1
+    for match in LIBERTY_TOKEN.finditer(text):
+        if match.group(7) is not None:
+            raise ViewError(f"{path}:{line}: unexpected character '{match.group(7)}'")
+        token = match.group(4) or match.group(5) or match.group(6)
+        if token is not None:
+            tokens.append((token, line))
+        line += match.group(0).count("\n")
+    return tokens
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_liberty(path):
+    tokens = liberty_tokens(path)
+    position = 0
+
+    def expect(value):
+        nonlocal position
+        if position >= len(tokens) or tokens[position][0] != value:
+            found, line = tokens[min(position, len(tokens) - 1)]
+            raise ViewError(f"{path}:{line}: expected '{value}', found '{found}'")
+        position += 1
+
+    def body(group):
+        nonlocal position
+        while True:
+            if position >= len(tokens):
+                raise ViewError(f"{path}: group {group.name} from line {group.line} is not closed")
+            name, line = tokens[position]
+            if name == "}":
+                position += 1
+                return
+            if name in "(){}:;,":
+                raise ViewError(f"{path}:{line}: unexpected '{name}'")
+            position += 1
+            separator = tokens[position][0] if position < len(tokens) else ""
+            if separator == ":":
+                position += 1
+                value = tokens[position][0]
+                position += 1
+                expect(";")
+                group.attributes[name] = unquote(value)
+            elif separator == "(":
+                position += 1
+                args = []
+                while tokens[position][0] != ")":
+                    if tokens[position][0] != ",":
+                        args.append(unquote(tokens[position][0]))
+                    position += 1
+                position += 1
+                following = tokens[position][0] if position < len(tokens) else ""
+                if following == "{":
+                    if name not in LIBERTY_GROUPS:
+                        raise ViewError(f"{path}:{line}: group {name} is not in the subset this check reads")
+                    position += 1
+                    child = Group(name, args, line)
+                    body(child)
+                    group.groups.append(child)
+                elif following == ";":
+                    position += 1
+                    group.complex.append((name, args))
+                else:
+                    raise ViewError(f"{path}:{line}: {name}(...) is followed by '{following}'")
+            else:
+                raise ViewError(f"{path}:{line}: '{name}' is followed by '{separator}'")
+
+    if not tokens or tokens[0][0] != "library":
+        raise ViewError(f"{path} does not start with a library group")
+    position = 1
+    expect("(")
+    library = Group("library", [unquote(tokens[position][0])], tokens[position][1])
+    position += 1
+    expect(")")
+    expect("{")
+    body(library)
+    if position != len(tokens):
+        raise ViewError(f"{path}:{tokens[position][1]}: text after the library group")
+    return library
+
+
+def floats(text, where):
+    return [number(value, where) for value in text.replace(" ", "").split(",") if value != ""]
+
+
+class Table:
+    def __init__(self, group, templates, where):
+        template_name = group.args[0] if group.args else ""
+        where = f"{where} {group.name} line {group.line}"
+        rows = [floats(row, where) for row in (group.complex_attribute("values") or [])]
+        if not rows:
+            raise ViewError(f"{where}: no values")
+        if template_name == "scalar":
+            self.variables, self.index = [], []
+        else:
+            if template_name not in templates:
+                raise ViewError(f"{where}: template {template_name} is not defined")
+            template = templates[template_name]
+            self.variables = [template.attributes[key] for key in ("variable_1", "variable_2") if key in template.attributes]
+            self.index = []
+            for axis in range(len(self.variables)):
+                key = f"index_{axis + 1}"
+                given = group.complex_attribute(key) or template.complex_attribute(key)
+                if not given:
+                    raise ViewError(f"{where}: {key} is missing")
+                self.index.append(floats(given[0], where))
+        if len(self.variables) == 0:
+            shape = (1, 1)
+            self.values = [[rows[0][0]]]
+        elif len(self.variables) == 1:
+            shape = (len(self.index[0]), 1)
+            flat = [value for row in rows for value in row]
+            self.values = [[value] for value in flat]
+        else:
+            shape = (len(self.index[0]), len(self.index[1]))
+            self.values = rows
+        if len(self.values) != shape[0] or any(len(row) != shape[1] for row in self.values):
+            raise ViewError(f"{where}: values do not fit the {shape[0]} x {shape[1]} index")
+
+    def grid(self, variable):
+        return self.index[self.variables.index(variable)] if variable in self.variables else [None]
+
+    def value(self, **coordinates):
+        if not self.variables:
+            return self.values[0][0]
+        try:
+            points = [coordinates[variable] for variable in self.variables]
+        except KeyError as error:
+            raise ViewError(f"a table over {self.variables} was read without {error}")
+        if len(points) == 1:
+            return interpolate(self.index[0], [row[0] for row in self.values], points[0])
+        column = [interpolate(self.index[1], row, points[1]) for row in self.values]
+        return interpolate(self.index[0], column, points[0])
+
+    def middle(self):
+        return {variable: index[len(index) // 2] for variable, index in zip(self.variables, self.index)}
+
+    def largest(self):
+        return max(max(row) for row in self.values)
+
+
+def interpolate(xs, ys, x):
+    if len(xs) == 1:
+        return ys[0]
+    k = 0
+    while k < len(xs) - 2 and x > xs[k + 1]:
+        k += 1
+    span = xs[k + 1] - xs[k]
+    if span == 0:
+        return ys[k]
+    return ys[k] + (ys[k + 1] - ys[k]) * (x - xs[k]) / span
+
+
+def read_liberty(path):
+    library = parse_liberty(path)
+    templates = {group.args[0]: group for group in library.groups if group.name == "lu_table_template"}
+    cells = [group for group in library.groups if group.name == "cell"]
+    if len(cells) != 1 or cells[0].args != [DESIGN]:
+        raise ViewError(f"{path}: expected one cell {DESIGN}, found {[c.args for c in cells]}")
+    time_units = {"1ns": 1.0, "1ps": 0.001, "10ps": 0.01, "100ps": 0.1}
+    time_unit = library.attributes.get("time_unit")
+    if time_unit not in time_units:
+        raise ViewError(f"{path}: time_unit {time_unit} is not understood")
+    load_unit = library.complex_attribute("capacitive_load_unit")
+    if not load_unit or load_unit[1].lower() not in ("pf", "ff"):
+        raise ViewError(f"{path}: capacitive_load_unit {load_unit} is not understood")
+    time_scale = time_units[time_unit]
+    load_scale = number(load_unit[0], path) * (1.0 if load_unit[1].lower() == "pf" else 0.001)
+    if time_scale != 1.0 or load_scale != 1.0:
+        raise ViewError(f"{path}: units are {time_unit} and {load_unit}, and the budgets assume 1ns and 1pF")
+
+    pins = {}
+
+    def read_pin(group, inherited):
+        name = group.args[0] if group.args else ""
+        where = f"{path} pin {name}"
+        if name in pins:
+            raise ViewError(f"{where}: pin appears twice")
+        direction = group.attributes.get("direction", inherited)
+        timings = []
+        for timing in group.groups:
+            if timing.name != "timing":
+                raise ViewError(f"{where}: group {timing.name} inside a pin is not read")
+            tables = {}
+            for table in timing.groups:
+                if table.name not in TABLE_GROUPS:
+                    raise ViewError(f"{where}: group {table.name} inside a timing group is not read")
+                tables[table.name] = Table(table, templates, where)
+            related = timing.attributes.get("related_pin")
+            timings.append({"related": related.split() if related else [], "type": timing.attributes.get("timing_type", "combinational"),
+                            "condition": timing.attributes.get("sdf_cond"), "tables": tables, "line": timing.line})
+        pins[name] = {"direction": direction, "clock": group.attributes.get("clock") == "true", "timings": timings}
+
+    for group in cells[0].groups:
+        if group.name == "pin":
+            read_pin(group, None)
+        elif group.name == "bus":
+            for member in group.groups:
+                if member.name != "pin":
+                    raise ViewError(f"{path}: group {member.name} inside bus {group.args} is not read")
+                read_pin(member, group.attributes.get("direction"))
+        elif group.name != "pg_pin":
+            raise ViewError(f"{path}: group {group.name} inside the cell is not read")
+    if not pins:
+        raise ViewError(f"{path}: cell {DESIGN} has no pin")
+    return {"attributes": library.attributes, "pins": pins}
+
+
+# SDC, read as the Tcl subset that write_sdc gives
+
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+    "set_load", "set_driving_cell", "set_input_transition", "set_case_analysis", "set_timing_derate",
+    "set_max_fanout", "set_max_transition", "set_max_capacitance", "set_false_path", "set_max_delay",
+    "set_min_delay", "set_multicycle_path", "set_disable_timing", "set_units", "set_operating_conditions",
+    "set_wire_load_mode", "set_wire_load_model", "set_max_area", "group_path", "set_clock_gating_check",
+    "set_sense", "set_ideal_network", "set_data_check", "set_min_pulse_width", "set_logic_zero",
+    "set_logic_one", "set_logic_dc", "set_port_fanout_number", "set_fanout_load", "set_resistance",
+}
+QUERY_COMMANDS = {
+    "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
+    "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design",
+}
+VALUE_OPTIONS = {
+    "-name", "-period", "-waveform", "-clock", "-reference_pin", "-from", "-to", "-through", "-rise_from",
+    "-rise_to", "-fall_from", "-fall_to", "-rise_through", "-fall_through", "-lib_cell", "-pin", "-library",
+    "-from_pin", "-source", "-master_clock", "-divide_by", "-multiply_by", "-edges", "-edge_shift", "-group",
+    "-comment", "-time", "-capacitance", "-resistance", "-voltage", "-current", "-power", "-duty_cycle",
+    "-input_transition_rise", "-input_transition_fall",
+}
+
+
+class Word:
+    def __init__(self, kind, text, line):
+        self.kind = kind
+        self.text = text
+        self.line = line
+
+
+def closing(text, start, opening, closer):
+    depth = 0
+    position = start
+    while position < len(text):
+        character = text[position]
+        if character == "\\":
+            position += 2
+            continue
+        if character == opening:
+            depth += 1
+        elif character == closer:
+            depth -= 1
+            if depth == 0:
+                return position
+        position += 1
+    raise ViewError(f"unbalanced '{opening}'")
+
+
+def tcl_commands(text, first_line=1):
+    commands = []
+    words = []
+    start_line = first_line
+    line = first_line
+    position = 0
+    size = len(text)
+    while position < size:
+        character = text[position]
+        if character == "\\" and position + 1 < size and text[position + 1] == "\n":
+            position += 2
+            line += 1
+            continue
+        if character in " \t\r":
+            position += 1
+            continue
+        if character in "\n;":
+            if words:
+                commands.append((start_line, words))
+                words = []
+            line += character == "\n"
+            position += 1
+            continue
+        if character == "#" and not words:
+            while position < size and text[position] != "\n":
+                if text[position] == "\\" and position + 1 < size and text[position + 1] == "\n":
+                    line += 1
+                    position += 1
+                position += 1
+            continue
+        if not words:
+            start_line = line
+        try:
+            if character == "{":
+                end = closing(text, position, "{", "}")
+                word = Word("brace", text[position + 1:end], line)
+                end += 1
+            elif character == '"':
+                end = position + 1
+                while end < size and text[end] != '"':
+                    end += 2 if text[end] == "\\" else 1
+                if end >= size:
+                    raise ViewError("unterminated quote")
+                word = Word("quote", text[position + 1:end], line)
+                end += 1
+            else:
+                end = position
+                depth = 0
+                while end < size:
+                    here = text[end]
+                    if here == "\\":
+                        if text[end + 1:end + 2] == "\n" and depth == 0:
+                            break
+                        end += 2
+                        continue
+                    if here == "[":
+                        depth += 1
+                    elif here == "]":
+                        depth -= 1
+                    elif here == "{" and depth > 0:
+                        end = closing(text, end, "{", "}")
+                    elif depth == 0 and here in " \t\r\n;":
+                        break
+                    end += 1
+                if depth != 0:
+                    raise ViewError("unbalanced '['")
+                raw = text[position:end]
+                if raw.startswith("[") and closing(raw, 0, "[", "]") == len(raw) - 1:
+                    word = Word("command", raw[1:-1], line)
+                else:
+                    word = Word("bare", raw, line)
+        except ViewError as error:
+            raise ViewError(f"line {line}: {error}")
+        line += text.count("\n", position, end)
+        position = end
+        words.append(word)
+    if words:
+        commands.append((start_line, words))
+    return commands
+
+
+def substitution_problems(word, line):
+    problems = []
+    if word.kind in ("bare", "quote"):
+        unescaped = re.sub(r"\\.", "", word.text)
+        if re.search(r"\$[A-Za-z0-9_:{(]", unescaped):
+            problems.append(f"line {line}: unexpanded variable in '{word.text}'")
+        if "[" in unescaped:
+            problems.append(f"line {line}: command substitution inside the word '{word.text}'")
+    elif word.kind == "command":
+        for inner_line, inner in tcl_commands(word.text, line):
+            if inner[0].text not in QUERY_COMMANDS:
+                problems.append(f"line {line}: [{inner[0].text} ...] is not an SDC object query")
+            for inner_word in inner:
+                problems.extend(substitution_problems(inner_word, line))
+    return problems
+
+
+def split_options(words):
+    options = {}
+    positionals = []
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word.kind == "bare" and re.fullmatch(r"-[A-Za-z_]+", word.text):
+            if word.text in VALUE_OPTIONS:
+                if index + 1 >= len(words):
+                    raise ViewError(f"line {word.line}: {word.text} has no value")
+                options.setdefault(word.text, []).append(words[index + 1])
+                index += 2
+                continue
+            options[word.text] = True
+        else:
+            positionals.append(word)
+        index += 1
+    return options, positionals
+
+
+def query(word):
+    if word.kind == "command":
+        commands = tcl_commands(word.text, word.line)
+        if len(commands) != 1:
+            raise ViewError(f"line {word.line}: [{word.text}] is not one query")
+        inner = commands[0][1]
+        options, positionals = split_options(inner)
+        names = []
+        for item in positionals:
+            names.extend(item.text.split())
+        return inner[0].text, names, options
+    return "names", word.text.split(), {}
+
+
+def read_sdc(path, verilog, mode):
+    with opened(path) as handle:
+        text = handle.read()
+    try:
+        commands = tcl_commands(text)
+    except ViewError as error:
+        raise ViewError(f"{path}: {error}")
+    directions = verilog["directions"]
+    buses = verilog["buses"]
+    all_names = set(directions) | set(buses)
+    result = {"path": path, "mode": mode, "problems": [], "clocks": {}, "uncertainty": {}, "delays": [],
+              "loads": {}, "case": {}, "ports": set(), "pins": set(), "references": set(),
+              "derate": {"early": 1.0, "late": 1.0}}
+    problems = result["problems"]
+
+    # Paths out of the file
+    code = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+    for marker in ("/opt/", "constraints/", ROOT + "/"):
+        if marker in code:
+            problems.append(f"names a path with '{marker}'")
+
+    def expand(pattern, line):
+        if any(character in pattern for character in "*?"):
+            escaped = pattern.replace("[", "[[]")
+            matched = [name for name in all_names if fnmatch.fnmatchcase(name, escaped)]
+        else:
+            matched = [pattern] if pattern in all_names else []
+        if not matched:
+            problems.append(f"line {line}: port {pattern} is not a port of the netlist")
+        expanded = set()
+        for name in matched:
+            expanded.update(buses.get(name, [name]))
+        return expanded
+
+    def objects(word, line):
+        kind, names, options = query(word)
+        ports = set()
+        if kind == "get_ports":
+            for name in names:
+                ports |= expand(name, line)
+            result["ports"] |= ports
+        elif kind in ("all_inputs", "all_outputs"):
+            wanted = "input" if kind == "all_inputs" else "output"
+            ports = {name for name, direction in directions.items() if direction == wanted}
+            if options.get("-no_clocks"):
+                ports -= {port for clock in result["clocks"].values() for port in clock["ports"]}
+        elif kind == "get_pins":
+            for name in names:
+                result["pins"].add(name)
+        return kind, names, ports
+
+    def clock_names(word, line):
+        kind, names, _ = query(word)
+        if kind not in ("names", "get_clocks"):
+            problems.append(f"line {line}: clock given as [{kind} ...]")
+        return names
+
+    for line, words in commands:
+        name = words[0].text
+        if words[0].kind != "bare" or name not in SDC_COMMANDS:
+            if name == "source":
+                problems.append(f"line {line}: sources {' '.join(w.text for w in words[1:])}")
+            else:
+                problems.append(f"line {line}: '{name}' is not an SDC command")
+            continue
+        for word in words:
+            problems.extend(substitution_problems(word, line))
+        try:
+            options, positionals = split_options(words)
+        except ViewError as error:
+            problems.append(str(error))
+            continue
+        for values in options.values():
+            if values is not True:
+                for value in values:
+                    if value.kind == "command":
+                        objects(value, line)
+        for word in positionals:
+            if word.kind == "command":
+                objects(word, line)
+
+        if name == "current_design":
+            if [w.text for w in positionals] != [DESIGN]:
+                problems.append(f"line {line}: current_design is not {DESIGN}")
+        elif name == "set_units":
+            for option, unit in (("-time", "ns"), ("-capacitance", "pF")):
+                given = options.get(option)
+                if given and given[0].text.lstrip("1") != unit:
+                    problems.append(f"line {line}: set_units {option} {given[0].text}, the check reads {unit}")
+        elif name == "create_clock":
+            clock = options.get("-name")
+            period = options.get("-period")
+            if not clock or not period or len(positionals) != 1:
+                problems.append(f"line {line}: create_clock without -name, -period or one source")
+                continue
+            _, _, ports = objects(positionals[0], line)
+            result["clocks"][clock[0].text] = {"period": number(period[0].text, f"{path}:{line}"), "ports": ports}
+        elif name == "set_clock_uncertainty":
+            if len(positionals) != 2:
+                problems.append(f"line {line}: set_clock_uncertainty needs a value and clocks")
+                continue
+            value = number(positionals[0].text, f"{path}:{line}")
+            edges = [edge for edge in ("setup", "hold") if options.get(f"-{edge}")] or ["setup", "hold"]
+            for clock in clock_names(positionals[1], line):
+                for edge in edges:
+                    result["uncertainty"].setdefault(clock, {})[edge] = value
+        elif name in ("set_input_delay", "set_output_delay"):
+            if len(positionals) != 2 or "-clock" not in options:
+                problems.append(f"line {line}: {name} needs a value, -clock and ports")
+                continue
+            for unsupported in ("-clock_fall", "-network_latency_included", "-source_latency_included", "-rise", "-fall"):
+                if unsupported in options:
+                    problems.append(f"line {line}: {name} {unsupported} is not read by this check")
+            clocks = clock_names(options["-clock"][0], line)
+            reference = None
+            if "-reference_pin" in options:
+                kind, names, _ = query(options["-reference_pin"][0])
+                reference = " ".join(names)
+                result["references"].add(reference)
+            limits = [limit for limit in ("max", "min") if options.get(f"-{limit}")] or ["max", "min"]
+            _, _, ports = objects(positionals[1], line)
+            for port in ports:
+                for clock in clocks:
+                    result["delays"].append({"kind": name[4:-6], "port": port, "clock": clock, "limits": limits,
+                                             "value": number(positionals[0].text, f"{path}:{line}"),
+                                             "reference": reference, "line": line})
+        elif name == "set_load":
+            if len(positionals) != 2:
+                problems.append(f"line {line}: set_load needs a value and ports")
+                continue
+            if options.get("-wire_load") or options.get("-subtract_pin_load"):
+                problems.append(f"line {line}: set_load option not read by this check")
+            _, _, ports = objects(positionals[1], line)
+            for port in ports:
+                result["loads"][port] = number(positionals[0].text, f"{path}:{line}")
+        elif name == "set_timing_derate":
+            if len(positionals) != 1:
+                problems.append(f"line {line}: set_timing_derate on objects is not read by this check")
+                continue
+            value = number(positionals[0].text, f"{path}:{line}")
+            for edge, pick in (("early", min), ("late", max)):
+                if options.get(f"-{edge}"):
+                    result["derate"][edge] = pick(result["derate"][edge], value)
+        elif name == "set_case_analysis":
+            if len(positionals) != 2:
+                problems.append(f"line {line}: set_case_analysis needs a value and ports")
+                continue
+            _, _, ports = objects(positionals[1], line)
+            for port in ports:
+                result["case"][port] = positionals[0].text
+    if not commands:
+        problems.append("holds no command")
+    result["problems"] = list(dict.fromkeys(problems))
+    return result
+
+
+# SPEF
+
+SPEF_HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*POWER_NETS",
+               "*GROUND_NETS", "*DEFINE", "*PDEFINE", "*VARIATION_PARAMETERS"}
+CAPACITANCE_UNITS = {"PF": 1.0, "FF": 0.001, "NF": 1000.0}
+
+
+def spef_plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_spef(path):
+    design = None
+    scale = None
+    names = {}
+    ports = set()
+    nets = []
+    total = 0.0
+    state = "header"
+    open_net = None
+    with opened(path) as handle:
+        for line_number, raw in enumerate(handle, 1):
+            first = raw[:1]
+            if first.isdigit() and state in ("*CAP", "*RES", "*INDUC"):
+                continue
+            line = raw.strip()
+            if not line or line.startswith("//"):
+                continue
+            words = line.split()
+            keyword = words[0]
+            where = f"{path}:{line_number}"
+            if state == "map" and re.fullmatch(r"\*\d+", keyword):
+                names[keyword] = spef_plain(words[1])
+                continue
+            if state == "ports" and (not keyword.startswith("*") or re.fullmatch(r"\*\d+", keyword)):
+                ports.add(names.get(keyword, spef_plain(keyword)))
+                continue
+            if keyword in SPEF_HEADER and state in ("header", "map", "ports"):
+                if keyword == "*DESIGN":
+                    design = line.split(None, 1)[1].strip().strip('"')
+                elif keyword == "*C_UNIT":
+                    unit = words[2].upper() if len(words) > 2 else ""
+                    if unit not in CAPACITANCE_UNITS:
+                        raise ViewError(f"{where}: *C_UNIT '{line}' is not understood")
+                    scale = number(words[1], where) * CAPACITANCE_UNITS[unit]
+                state = "header"
+                continue
+            if keyword == "*NAME_MAP":
+                state = "map"
+                continue
+            if keyword == "*PORTS":
+                state = "ports"
+                continue
+            if keyword == "*D_NET":
+                if open_net is not None:
+                    raise ViewError(f"{where}: *D_NET before the *END of {open_net}")
+                if len(words) < 3:
+                    raise ViewError(f"{where}: '{line}' is not '*D_NET name capacitance'")
+                name = words[1]
+                if re.fullmatch(r"\*\d+", name):
+                    if name not in names:
+                        raise ViewError(f"{where}: {name} is not in the *NAME_MAP")
+                    name = names[name]
+                else:
+                    name = spef_plain(name)
+                nets.append(name)
+                total += number(words[2], where)
+                open_net = name
+                state = "net"
+                continue
+            if state in ("net", "*CONN", "*CAP", "*RES", "*INDUC"):
+                if keyword in ("*CONN", "*CAP", "*RES", "*INDUC"):
+                    state = keyword
+                    continue
+                if keyword == "*END":
+                    open_net = None
+                    state = "body"
+                    continue
+                if state == "*CONN" and keyword in ("*P", "*I", "*N"):
+                    continue
+            raise ViewError(f"{where}: '{line[:60]}' is not understood")
+    if open_net is not None:
+        raise ViewError(f"{path}: net {open_net} has no *END")
+    if design is None or scale is None:
+        raise ViewError(f"{path}: *DESIGN or *C_UNIT missing")
+    if not nets:
+        raise ViewError(f"{path} holds no *D_NET")
+    return {"design": design, "nets": nets, "ports": ports, "total": total * scale}
+
+
+# Views, read once each
+
+class Views:
+    def __init__(self, paths, signoff_csv):
+        self.paths = paths
+        self.signoff_csv = signoff_csv
+        self.cache = {}
+
+    def get(self, key, reader):
+        if key not in self.cache:
+            try:
+                self.cache[key] = (reader(), None)
+            except ViewError as error:
+                self.cache[key] = (None, str(error))
+            except (OSError, UnicodeDecodeError, IndexError, ValueError) as error:
+                self.cache[key] = (None, f"cannot read {key}: {error}")
+        value, error = self.cache[key]
+        if error is not None:
+            raise ViewError(error)
+        return value
+
+    def pins(self):
+        return self.get("pins", lambda: read_pins(self.paths["pins"]))
+
+    def lef(self):
+        def macro():
+            macros = read_lef(self.paths["lef"])
+            if list(macros) != [DESIGN]:
+                raise ViewError(f"{self.paths['lef']} holds the macros {sorted(macros)}, expected only {DESIGN}")
+            return macros[DESIGN]
+        return self.get("lef", macro)
+
+    def def_(self):
+        return self.get("def", lambda: read_def(self.paths["def"]))
+
+    def verilog(self):
+        return self.get("verilog", lambda: read_verilog(self.paths["verilog"]))
+
+    def liberty(self, corner):
+        return self.get(f"lib_{corner}", lambda: read_liberty(self.paths[f"lib_{corner}"]))
+
+    def sdc(self, mode):
+        return self.get(f"sdc_{mode}", lambda: read_sdc(self.paths[f"sdc_{mode}"], self.verilog(), mode))
+
+    def spef(self, corner):
+        return self.get(f"spef_{corner}", lambda: read_spef(self.paths[f"spef_{corner}"]))
+
+    def signal_pins(self, source):
+        if source == "lef":
+            return {name: pin for name, pin in self.lef()["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        return {name: pin for name, pin in self.def_()["pins"].items()
+                if not pin["special"] and pin["use"] not in ("POWER", "GROUND")}
+
+    def clocks(self):
+        return {port for clock in self.sdc("func")["clocks"].values() for port in clock["ports"]}
+
+
+def compare_sets(reference_name, reference, others):
+    problems = []
+    for name, names in others:
+        missing = reference - names
+        extra = names - reference
+        if missing:
+            problems.append(f"{name} lacks {short(missing)}")
+        if extra:
+            problems.append(f"{name} has {short(extra)} beyond {reference_name}")
+    return problems
+
+
+# Items
+
+def item_lef_macro(views):
+    macro = views.lef()
+    die = views.def_()
+    problems = []
+    if not macro["class"] or macro["class"].split()[0] != "BLOCK":
+        problems.append(f"CLASS is {macro['class']}, not BLOCK")
+    if macro["size"] is None:
+        raise ViewError("the macro has no SIZE")
+    width, height = macro["size"]
+    die_width = die["die"][2] - die["die"][0]
+    die_height = die["die"][3] - die["die"][1]
+    if abs(width - die_width) > SIZE_TOLERANCE or abs(height - die_height) > SIZE_TOLERANCE:
+        problems.append(f"SIZE {width:.3f} x {height:.3f} um differs from the DEF's DIEAREA {die_width:.3f} x {die_height:.3f} um")
+    if macro["origin"] != (0.0, 0.0):
+        problems.append(f"ORIGIN is {macro['origin']}, not 0 0")
+    if macro["foreign"] and macro["foreign"][0] != DESIGN:
+        problems.append(f"FOREIGN names {macro['foreign'][0]}")
+    if die["design"] != DESIGN:
+        problems.append(f"the DEF's DESIGN is {die['design']}")
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"macro {DESIGN}, CLASS {macro['class']}, SIZE {width:.3f} x {height:.3f} um equals the DEF's DIEAREA"
+
+
+def item_pin_names(views):
+    ports = set(views.verilog()["directions"])
+    problems = compare_sets("pic.v", ports, [
+        ("the LEF", set(views.signal_pins("lef"))),
+        ("the pin-order file", set(views.pins()["sides"])),
+        ("the DEF", set(views.signal_pins("def"))),
+    ])
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"{len(ports)} ports, the same in the LEF, the pin-order file, pic.v and the DEF"
+
+
+def item_pin_sides(views):
+    order = views.pins()
+    die = views.def_()["die"]
+    def_pins = views.signal_pins("def")
+    lef_pins = views.signal_pins("lef")
+    problems = []
+    positions = {}
+    for name, side in order["sides"].items():
+        pin = def_pins.get(name)
+        if pin is None:
+            problems.append(f"{name} is not in the DEF")
+            continue
+        shapes = [shape for port in pin["ports"] for shape in port["placed"]]
+        if not shapes:
+            problems.append(f"{name} has no shape in the DEF")
+            continue
+        edges = set()
+        for layer, (x1, y1, x2, y2) in shapes:
+            for edge, touches in (("W", x1 <= die[0] + SIZE_TOLERANCE), ("E", x2 >= die[2] - SIZE_TOLERANCE),
+                                  ("S", y1 <= die[1] + SIZE_TOLERANCE), ("N", y2 >= die[3] - SIZE_TOLERANCE)):
+                if touches:
+                    edges.add(edge)
+        if edges != {side}:
+            problems.append(f"{name} sits on edge {''.join(sorted(edges)) or 'none'}, and the pin-order file puts it on {side}")
+        x1, y1, x2, y2 = shapes[0][1]
+        positions[name] = (x1 + x2) / 2 if side in "NS" else (y1 + y2) / 2
+        lef_pin = lef_pins.get(name)
+        if lef_pin is None:
+            problems.append(f"{name} is not in the LEF")
+            continue
+        def_layers = {layer for layer, _ in shapes}
+        lef_layers = {layer for layer, _ in lef_pin["shapes"]}
+        if def_layers != lef_layers:
+            problems.append(f"{name} is on {short(def_layers)} in the DEF and {short(lef_layers)} in the LEF")
+        rounded = lambda items: {(layer, tuple(round(value - offset, 3) for value, offset in zip(box, die[:2] * 2)))
+                                 for layer, box in items}
+        if rounded(shapes) != rounded(lef_pin["shapes"]):
+            problems.append(f"{name}'s shapes differ between the DEF and the LEF")
+    for side, names in order["order"].items():
+        placed = [positions[name] for name in names if name in positions]
+        reversed_at = [names[k + 1] for k in range(len(placed) - 1) if placed[k + 1] <= placed[k]]
+        if reversed_at:
+            direction = "south to north" if side in "WE" else "west to east"
+            problems.append(f"on {side} the DEF does not run {direction} in the file's order at {short(reversed_at, 3)}")
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    counts = ", ".join(f"{len(names)} on {side}" for side, names in order["order"].items())
+    return True, f"{counts}: each DEF pin on its file section's edge and in its order, on the LEF pin's layer and shape"
+
+
+def item_pin_directions(views):
+    ports = views.verilog()["directions"]
+    sources = [("the LEF", {name: pin["direction"] for name, pin in views.signal_pins("lef").items()}),
+               ("the DEF", {name: pin["direction"] for name, pin in views.signal_pins("def").items()})]
+    for corner in CORNERS:
+        sources.append((f"pic_{corner}.lib", {name: pin["direction"] for name, pin in views.liberty(corner)["pins"].items()}))
+    problems = []
+    for source, directions in sources:
+        wrong = [f"{port} ({directions.get(port)})" for port, direction in ports.items() if directions.get(port) != direction]
+        if wrong:
+            problems.append(f"{source} differs from pic.v at {short(wrong, 4)}")
+    if problems:
+        return False, "; ".join(problems)
+    inputs = sum(1 for direction in ports.values() if direction == "input")
+    return True, f"{inputs} inputs and {len(ports) - inputs} outputs agree in pic.v, the LEF, the DEF and both Liberty views"
+
+
+def item_liberty_parse(views):
+    ports = views.verilog()["directions"]
+    problems = []
+    summary = []
+    for corner in CORNERS:
+        library = views.liberty(corner)
+        pins = library["pins"]
+        missing = [port for port in ports if port not in pins]
+        extra = [pin for pin in pins if pin not in ports]
+        undirected = [pin for pin, data in pins.items() if data["direction"] not in ("input", "output", "inout")]
+        if missing:
+            problems.append(f"pic_{corner}.lib lacks {short(missing)}")
+        if extra:
+            problems.append(f"pic_{corner}.lib has {short(extra)} beyond pic.v")
+        if undirected:
+            problems.append(f"pic_{corner}.lib has no direction on {short(undirected)}")
+        arcs = sum(len(data["timings"]) for data in pins.values())
+        summary.append(f"pic_{corner}.lib {len(pins)} pins, {arcs} timing groups")
+    if problems:
+        return False, "; ".join(problems)
+    return True, "both parse: " + ", ".join(summary)
+
+
+INPUT_TYPES = {"setup_rising", "hold_rising"}
+OUTPUT_TYPES = {"rising_edge"}
+CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+
+
+def item_liberty_arcs(views):
+    problems = []
+    constant = set(views.sdc("func")["case"])
+    for corner in CORNERS:
+        pins = views.liberty(corner)["pins"]
+        bare = []
+        clocks = sorted(name for name, pin in pins.items() if pin["clock"])
+        if clocks != sorted(CLOCKS):
+            problems.append(f"pic_{corner}.lib marks {short(clocks) or 'no pin'} as clocks")
+        for name, pin in sorted(pins.items()):
+            types = {timing["type"] for timing in pin["timings"]}
+            if pin["clock"]:
+                if not {"min_clock_tree_path", "max_clock_tree_path"} <= types or not types <= CLOCK_TYPES:
+                    problems.append(f"pic_{corner}.lib clock {name} has the arcs {short(types)}")
+                continue
+            expected = INPUT_TYPES if pin["direction"] == "input" else OUTPUT_TYPES
+            if name in constant:
+                if types:
+                    problems.append(f"pic_{corner}.lib {name} is held constant by the func SDC and still has {short(types)}")
+                continue
+            if not types:
+                bare.append(name)
+            elif types != expected:
+                problems.append(f"pic_{corner}.lib {name} has {short(types)}, expected {short(expected)}")
+        if bare:
+            problems.append(f"pic_{corner}.lib has no timing arc on {short(bare)}")
+    if problems:
+        return False, "; ".join(problems)
+    held = f"; {short(sorted(constant))} held constant by the func SDC, without arcs" if constant else ""
+    return True, "every data input has setup and hold arcs, every output clock-to-output arcs, both clocks their insertion delay, in both views" + held
+
+
+def sdc_port_clocks(sdc):
+    clocks = {}
+    for delay in sdc["delays"]:
+        clocks.setdefault(delay["port"], set()).add(delay["clock"])
+    return clocks
+
+
+def item_liberty_clocks(views):
+    sdc_clocks = sdc_port_clocks(views.sdc("func"))
+    clock_ports = views.clocks()
+    problems = []
+    counts = {}
+    for corner in CORNERS:
+        for name, pin in sorted(views.liberty(corner)["pins"].items()):
+            if name in clock_ports or not pin["timings"]:
+                continue
+            related = {clock for timing in pin["timings"] for clock in timing["related"]}
+            expected = sdc_clocks.get(name, set())
+            if len(related) != 1 or not related <= set(CLOCKS):
+                problems.append(f"pic_{corner}.lib {name} is related to {short(related) or 'nothing'}")
+            elif related != expected:
+                problems.append(f"pic_{corner}.lib {name} is on {short(related)} and the SDC puts it on {short(expected) or 'no clock'}")
+            else:
+                clock = next(iter(related))
+                counts[clock] = counts.get(clock, 0) + 1
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    if not counts:
+        return False, "no data pin with timing arcs"
+    text = ", ".join(f"{count // len(CORNERS)} on {clock}" for clock, count in sorted(counts.items()))
+    return True, f"every data pin with arcs is related to one clock, the one its SDC delays name ({text})"
+
+
+def item_liberty_corner(views):
+    problems = []
+    for corner, (voltage, temperature) in CORNERS.items():
+        attributes = views.liberty(corner)["attributes"]
+        given_voltage = number(attributes.get("nom_voltage"), f"pic_{corner}.lib nom_voltage")
+        given_temperature = number(attributes.get("nom_temperature"), f"pic_{corner}.lib nom_temperature")
+        if abs(given_voltage - voltage) > 1e-6 or abs(given_temperature - temperature) > 1e-6:
+            problems.append(f"pic_{corner}.lib is at {given_voltage:g} V, {given_temperature:g} C, not {voltage:g} V, {temperature:g} C")
+
+    slow = views.liberty("slow")["pins"]
+    fast = views.liberty("fast")["pins"]
+    compared = 0
+    not_slower = []
+    unmatched = []
+    smallest = None
+    def keyed(timings):
+        keys = {}
+        for timing in timings:
+            key = (" ".join(timing["related"]), timing["type"], timing["condition"])
+            keys[key + (sum(1 for other in keys if other[:3] == key),)] = timing
+        return keys
+
+    for name, pin in slow.items():
+        fast_timings = keyed(fast.get(name, {"timings": []})["timings"])
+        for key, timing in keyed(pin["timings"]).items():
+            for table_name in DELAY_TABLES:
+                if table_name not in timing["tables"]:
+                    continue
+                other = fast_timings.get(key, {"tables": {}})["tables"].get(table_name)
+                if other is None or other.variables != timing["tables"][table_name].variables:
+                    unmatched.append(f"{name} {key[1]} {table_name}")
+                    continue
+                point = timing["tables"][table_name].middle()
+                slow_value = timing["tables"][table_name].value(**point)
+                fast_value = other.value(**point)
+                compared += 1
+                ratio = slow_value / fast_value if fast_value > 0 else float("inf")
+                if smallest is None or ratio < smallest[0]:
+                    smallest = (ratio, name, key[1], table_name, slow_value, fast_value)
+                if slow_value <= fast_value:
+                    not_slower.append(f"{name} {key[1]} {table_name} {slow_value:.3f} <= {fast_value:.3f}")
+    if unmatched:
+        problems.append(f"{len(unmatched)} slow arcs have no fast counterpart, e.g. {short(unmatched, 3)}")
+    if not_slower:
+        problems.append(f"{len(not_slower)} of {compared} arcs are not slower in the slow view, e.g. {short(not_slower, 3)}")
+    if compared == 0:
+        problems.append("no delay arc compared")
+    if problems:
+        return False, "; ".join(problems)
+    ratio, name, kind, table_name, slow_value, fast_value = smallest
+    return True, (f"1.08 V, 125 C and 1.32 V, -40 C; all {compared} delay arcs slower in the slow view at their table middle "
+                  f"(closest: {name} {kind} {table_name} {slow_value:.3f} against {fast_value:.3f} ns)")
+
+
+def read_slack(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} not found")
+    figures = {}
+    with open(path, newline="", encoding="utf-8") as handle:
+        for row in csv.reader(handle):
+            if len(row) == 3 and row[0] == DESIGN:
+                figures[row[1]] = row[2]
+    if SLACK_FIGURE not in figures:
+        others = ", ".join(f"{key} = {value}" for key, value in sorted(figures.items()) if "setup_slack" in key)
+        raise ViewError(f"{path} has no row {DESIGN},{SLACK_FIGURE}" + (f" (it has {others})" if others else ""))
+    return number(figures[SLACK_FIGURE], path)
+
+
+def item_port_budgets(views):
+    sdc = views.sdc("func")
+    library = views.liberty("slow")["pins"]
+    ports = views.verilog()["directions"]
+    clock_ports = views.clocks()
+    lines = []
+    problems = []
+
+    # Clock latency at the reference pins, bounded by the block's own insertion delay
+    referenced = any(delay["reference"] for delay in sdc["delays"])
+    trees = {}
+    for clock, data in sdc["clocks"].items():
+        port = next(iter(data["ports"])) if len(data["ports"]) == 1 else None
+        tables = {}
+        for timing in library.get(port, {"timings": []})["timings"]:
+            if timing["type"] in ("min_clock_tree_path", "max_clock_tree_path") and "cell_rise" in timing["tables"]:
+                tables[timing["type"][:3]] = timing["tables"]["cell_rise"]
+        if referenced and set(tables) != {"min", "max"}:
+            problems.append(f"clock {clock} has no insertion delay arcs in pic_slow.lib to bound the reference pin's latency")
+        trees[clock] = tables
+
+    # The view's insertion delays carry no derate, so the SDC's is applied here
+    def latency(clock, bound, transition):
+        if not referenced:
+            return 0.0
+        table = trees[clock][bound]
+        derate = sdc["derate"]["early" if bound == "min" else "late"]
+        if transition is None:
+            values = [row[0] for row in table.values]
+            return derate * (min(values) if bound == "min" else max(values))
+        return derate * table.value(input_net_transition=transition)
+
+    if problems:
+        return False, "; ".join(problems)
+
+    margins = {}
+    constant = []
+    for port, direction in sorted(ports.items()):
+        if port in clock_ports:
+            continue
+        if port in sdc["case"]:
+            constant.append(port)
+            continue
+        kind = "input" if direction == "input" else "output"
+        maxima = [delay for delay in sdc["delays"] if delay["port"] == port and "max" in delay["limits"] and delay["kind"] == kind]
+        clocks = {delay["clock"] for delay in maxima}
+        if len(clocks) != 1:
+            problems.append(f"{port} has -max {kind} delays on {short(clocks) or 'no clock'}")
+            continue
+        clock = clocks.pop()
+        if clock not in sdc["clocks"] or "setup" not in sdc["uncertainty"].get(clock, {}):
+            problems.append(f"{port}: clock {clock} has no period or setup uncertainty in the SDC")
+            continue
+        period = sdc["clocks"][clock]["period"]
+        uncertainty = sdc["uncertainty"][clock]["setup"]
+        budget = max(delay["value"] for delay in maxima)
+        timings = [timing for timing in library.get(port, {"timings": []})["timings"] if timing["related"] == [clock]]
+        worst = None
+        if kind == "input":
+            for timing in (t for t in timings if t["type"] == "setup_rising"):
+                for table_name in ("rise_constraint", "fall_constraint"):
+                    table = timing["tables"].get(table_name)
+                    if table is None:
+                        continue
+                    for transition in table.grid("related_pin_transition"):
+                        coordinates = {} if transition is None else {"related_pin_transition": transition}
+                        setup = max(table.value(**coordinates, constrained_pin_transition=data)
+                                    if "constrained_pin_transition" in table.variables else table.value(**coordinates)
+                                    for data in table.grid("constrained_pin_transition"))
+                        clock_latency = latency(clock, "max", transition)
+                        margin = period - uncertainty - budget - clock_latency - setup
+                        if worst is None or margin < worst[0]:
+                            worst = (margin, f"period {period:.4f} - uncertainty {uncertainty:.4f} - input delay {budget:.4f} "
+                                             f"- latency {clock_latency:.3f} - setup {setup:.3f}")
+        else:
+            load = sdc["loads"].get(port)
+            if load is None:
+                problems.append(f"{port} has no set_load in the SDC")
+                continue
+            for timing in (t for t in timings if t["type"] == "rising_edge"):
+                for table_name in DELAY_TABLES:
+                    table = timing["tables"].get(table_name)
+                    if table is None:
+                        continue
+                    for transition in table.grid("input_net_transition"):
+                        coordinates = {} if transition is None else {"input_net_transition": transition}
+                        if "total_output_net_capacitance" in table.variables:
+                            coordinates["total_output_net_capacitance"] = load
+                        delay = table.value(**coordinates)
+                        clock_latency = latency(clock, "min", transition)
+                        margin = period - uncertainty - budget + clock_latency - delay
+                        if worst is None or margin < worst[0]:
+                            worst = (margin, f"period {period:.4f} - uncertainty {uncertainty:.4f} - output delay {budget:.4f} "
+                                             f"+ latency {clock_latency:.3f} - clock to output {delay:.3f}")
+        if worst is None:
+            problems.append(f"{port} has no {'setup' if kind == 'input' else 'clock-to-output'} arc on {clock} in pic_slow.lib")
+            continue
+        margins.setdefault(clock, []).append((worst[0], port, kind, worst[1]))
+
+    if not margins:
+        problems.append("no port margin computed")
+    for clock in sorted(margins):
+        ranked = sorted(margins[clock])
+        for margin, port, kind, terms in ranked[:3]:
+            lines.append(f"{clock:8s} {port:14s} {kind:6s} margin {margin:7.3f} ns = {terms}")
+    if constant:
+        lines.append(f"held constant by set_case_analysis in the func SDC, so without a budget: {short(constant)}")
+    if referenced:
+        lines.append("latency: the SDC counts from -reference_pin, so inputs add the largest insertion delay of pic_slow.lib "
+                     f"times the late derate {sdc['derate']['late']:g} and outputs credit the smallest times the early derate "
+                     f"{sdc['derate']['early']:g}, at the same clock transition")
+    lines.append("setup and clock to output: worst over the input transitions of the table, at the SDC's set_load")
+    for line in lines:
+        print(f"{CHECK}:   {line}")
+
+    try:
+        slack = read_slack(views.signoff_csv)
+    except ViewError as error:
+        problems.append(str(error))
+        slack = None
+    if slack is not None:
+        floor = slack - SLACK_ALLOWANCE
+        short_of = [f"{port} {margin:.3f}" for clock in margins for margin, port, _, _ in margins[clock] if margin < floor]
+        if short_of:
+            problems.append(f"{len(short_of)} ports below the sign-off slack {slack:.3f} - {SLACK_ALLOWANCE} ns: {short(short_of, 4)}")
+    if problems:
+        return False, "; ".join(problems)
+    worst = min(margin for clock in margins for margin, _, _, _ in margins[clock])
+    count = sum(len(items) for items in margins.values())
+    return True, f"{count} ports, smallest margin {worst:.3f} ns, not below the sign-off slack {slack:.3f} - {SLACK_ALLOWANCE} ns"
+
+
+def layer_numbers():
+    properties = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
+    if not os.path.isfile(properties):
+        raise ViewError(f"layer properties {properties} not found")
+    numbers = {}
+    for entry in ElementTree.parse(properties).getroot().iter("properties"):
+        name = entry.findtext("name") or ""
+        match = re.match(r"^(\d+)/(\d+)", entry.findtext("source") or "")
+        if name and match:
+            numbers[name] = (int(match.group(1)), int(match.group(2)))
+    return numbers
+
+
+def item_gds(views):
+    macro = views.lef()
+    path = views.paths["gds"]
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} not found")
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise ViewError(f"the KLayout module is missing: {error}")
+    numbers = layer_numbers()
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise ViewError(f"cannot read {path}: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        return False, f"top cells {tops}, expected exactly one named {DESIGN}"
+    top = layout.top_cells()[0]
+
+    problems = []
+    width, height = macro["size"]
+    origin = macro["origin"]
+    outline = (-origin[0], -origin[1], width - origin[0], height - origin[1])
+    box = top.dbbox()
+    if box.empty():
+        return False, f"top cell {DESIGN} is empty"
+    if (box.left < outline[0] - SIZE_TOLERANCE or box.bottom < outline[1] - SIZE_TOLERANCE
+            or box.right > outline[2] + SIZE_TOLERANCE or box.top > outline[3] + SIZE_TOLERANCE):
+        problems.append(f"bounding box {box} leaves the LEF outline {outline}")
+    if abs(box.width() - width) > GDS_TOLERANCE or abs(box.height() - height) > GDS_TOLERANCE:
+        problems.append(f"bounding box {box.width():.3f} x {box.height():.3f} um against SIZE {width:.3f} x {height:.3f} um")
+
+    # Drawn layers apart from the placement boundary
+    names = {value: name for name, value in numbers.items()}
+    drawn = db.DBox()
+    boundary = db.DBox()
+    reach = {"W": [], "S": [], "E": [], "N": []}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layer_box = top.dbbox_per_layer(index)
+        if layer_box.empty():
+            continue
+        name = names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
+        if name.startswith("prBoundary"):
+            boundary += layer_box
+            continue
+        drawn += layer_box
+        reach["W"].append((layer_box.left - outline[0], name))
+        reach["S"].append((layer_box.bottom - outline[1], name))
+        reach["E"].append((outline[2] - layer_box.right, name))
+        reach["N"].append((outline[3] - layer_box.top, name))
+    if boundary.empty():
+        problems.append("no prBoundary shape")
+    elif (abs(boundary.width() - width) > GDS_TOLERANCE or abs(boundary.height() - height) > GDS_TOLERANCE
+          or abs(boundary.left - outline[0]) > GDS_TOLERANCE or abs(boundary.bottom - outline[1]) > GDS_TOLERANCE):
+        problems.append(f"prBoundary {boundary} differs from the LEF outline {outline}")
+    gaps = []
+    for edge, entries in reach.items():
+        gap, name = min(entries)
+        gaps.append(f"{edge} {gap:.3f}" + (f" ({name})" if gap > SIZE_TOLERANCE else ""))
+
+    # Pin shapes and labels on the LEF pins
+    missing_shape = []
+    missing_label = []
+    pins = views.signal_pins("lef")
+    shapes_cache = {}
+    labels = {}
+    for layer_name in {layer for pin in pins.values() for layer, _ in pin["shapes"]}:
+        for purpose in ("pin", "text"):
+            key = numbers.get(f"{layer_name}.{purpose}")
+            index = layout.find_layer(*key) if key else None
+            if index is None:
+                continue
+            for shape in top.shapes(index).each():
+                if shape.is_text():
+                    labels.setdefault((layer_name, shape.text_string), []).append((shape.dtext.x, shape.dtext.y))
+                elif purpose == "pin":
+                    found = shape.dbbox()
+                    shapes_cache.setdefault(layer_name, []).append((found.left, found.bottom, found.right, found.top))
+    for name, pin in pins.items():
+        for layer, (x1, y1, x2, y2) in pin["shapes"]:
+            if not any(left - SIZE_TOLERANCE <= x1 and bottom - SIZE_TOLERANCE <= y1
+                       and x2 <= right + SIZE_TOLERANCE and y2 <= top + SIZE_TOLERANCE
+                       for left, bottom, right, top in shapes_cache.get(layer, [])):
+                missing_shape.append(name)
+            if not any(x1 - SIZE_TOLERANCE <= x <= x2 + SIZE_TOLERANCE and y1 - SIZE_TOLERANCE <= y <= y2 + SIZE_TOLERANCE
+                       for x, y in labels.get((layer, name), [])):
+                missing_label.append(name)
+    if missing_shape:
+        problems.append(f"no GDS pin shape under the LEF pins {short(set(missing_shape))}")
+    if missing_label:
+        problems.append(f"no GDS label inside the LEF pins {short(set(missing_label))}")
+    if problems:
+        return False, "; ".join(problems)
+    return True, (f"one top cell {DESIGN}, {box.width():.3f} x {box.height():.3f} um from prBoundary, inside and spanning the LEF outline; "
+                  f"drawn shapes short of each edge by {', '.join(gaps)} um; {len(pins)} LEF pins each under a GDS pin shape and label")
+
+
+def item_sdc(views, mode):
+    sdc = views.sdc(mode)
+    ports = views.verilog()["directions"]
+    instances = views.verilog()["instances"]
+    problems = list(sdc["problems"])
+
+    # Clocks and periods of the mode
+    expected = PERIODS[mode]
+    if set(sdc["clocks"]) != set(expected):
+        problems.append(f"clocks {short(sdc['clocks'])}, expected {short(expected)}")
+    for clock, period in expected.items():
+        data = sdc["clocks"].get(clock)
+        if data is None:
+            continue
+        if abs(data["period"] - period) > 5e-5:
+            problems.append(f"{clock} period {data['period']:g} ns, the specification's is {period:g} ns")
+        if data["ports"] != {clock}:
+            problems.append(f"{clock} is defined on {short(data['ports']) or 'no port'}")
+        setup = sdc["uncertainty"].get(clock, {}).get("setup")
+        hold = sdc["uncertainty"].get(clock, {}).get("hold")
+        if setup is None or abs(setup - SETUP_UNCERTAINTY * period) > 5e-5:
+            problems.append(f"{clock} setup uncertainty {setup}, not {SETUP_UNCERTAINTY:.0%} of {period:g} ns")
+        if hold is None or abs(hold - HOLD_UNCERTAINTY) > 5e-5:
+            problems.append(f"{clock} hold uncertainty {hold}, not {HOLD_UNCERTAINTY} ns")
+
+    # Names
+    for pin in sorted(sdc["pins"]):
+        instance, _, pin_name = pin.rpartition("/")
+        if instance not in instances or pin_name not in instances[instance][1]:
+            problems.append(f"pin {pin} is not in pic.v")
+
+    # Mode pins and port delays
+    for port in TEST_PINS:
+        if sdc["case"].get(port) != CASE_VALUES[mode]:
+            problems.append(f"{port} is held at {sdc['case'].get(port)}, the {mode} mode holds it at {CASE_VALUES[mode]}")
+    clock_ports = {port for data in sdc["clocks"].values() for port in data["ports"]}
+    port_clocks = sdc_port_clocks(sdc)
+    for limit in ("max", "min"):
+        covered = {delay["port"] for delay in sdc["delays"] if limit in delay["limits"]}
+        uncovered = set(ports) - clock_ports - covered
+        if uncovered:
+            problems.append(f"no -{limit} delay on {short(uncovered)}")
+    several = [port for port, clocks in port_clocks.items() if len(clocks) != 1]
+    if several:
+        problems.append(f"delays on more than one clock at {short(several)}")
+    if mode == "shift":
+        try:
+            func_clocks = sdc_port_clocks(views.sdc("func"))
+        except ViewError as error:
+            problems.append(f"port clocks not compared with the func SDC: {error}")
+        else:
+            moved = [port for port in port_clocks if port_clocks[port] != func_clocks.get(port)]
+            if moved:
+                problems.append(f"ports on another clock than in the func SDC: {short(moved)}")
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    periods = ", ".join(f"{clock} {expected[clock]:g} ns" for clock in CLOCKS)
+    return True, (f"self-contained, {periods}, {len(sdc['ports'])} ports and {len(sdc['pins'])} reference pins all in pic.v, "
+                  f"{' and '.join(TEST_PINS)} at {CASE_VALUES[mode]}, every data port on one clock")
+
+
+def item_spef_names(views):
+    verilog = views.verilog()
+    known = verilog["nets"] | set(verilog["directions"])
+    problems = []
+    summary = []
+    for corner in CORNERS:
+        spef = views.spef(corner)
+        if spef["design"] != DESIGN:
+            problems.append(f"pic_{corner}.spef *DESIGN is {spef['design']}")
+        unknown = [net for net in spef["nets"] if net not in known]
+        if unknown:
+            problems.append(f"pic_{corner}.spef names nets that pic.v lacks ({len(unknown)}): {short(unknown, 3)}")
+        if len(set(spef["nets"])) != len(spef["nets"]):
+            problems.append(f"pic_{corner}.spef has a net twice")
+        if spef["ports"] != set(verilog["directions"]):
+            problems.append(f"pic_{corner}.spef *PORTS differ from pic.v's ports")
+        summary.append(f"pic_{corner}.spef {len(spef['nets'])} nets")
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"*DESIGN {DESIGN}, every *D_NET a net or port of pic.v and *PORTS its ports ({', '.join(summary)})"
+
+
+def item_spef_corner(views):
+    slow = views.spef("slow")["total"]
+    fast = views.spef("fast")["total"]
+    if slow <= fast:
+        return False, (f"total capacitance {slow:.3f} pF at the slow corner is not above {fast:.3f} pF at the fast "
+                       f"(difference {slow - fast:+.4f} pF), so both files hold one extraction corner")
+    return True, f"total capacitance {slow:.3f} pF at the slow corner above {fast:.3f} pF at the fast"
+
+
+ITEMS = [
+    ("lef-macro", item_lef_macro),
+    ("pin-names", item_pin_names),
+    ("pin-sides", item_pin_sides),
+    ("pin-directions", item_pin_directions),
+    ("liberty-parse", item_liberty_parse),
+    ("liberty-arcs", item_liberty_arcs),
+    ("liberty-clocks", item_liberty_clocks),
+    ("liberty-corner", item_liberty_corner),
+    ("port-budgets", item_port_budgets),
+    ("gds", item_gds),
+    ("sdc-func", lambda views: item_sdc(views, "func")),
+    ("sdc-shift", lambda views: item_sdc(views, "shift")),
+    ("spef-names", item_spef_names),
+    ("spef-corner", item_spef_corner),
+]
+
+
+def arguments(argv=None):
+    parser = argparse.ArgumentParser(description="Check that the hand-off views agree with each other.")
+    parser.add_argument("--dir", default=os.path.join(ROOT, "build", "handoff"), help="folder of the views")
+    for key, name in FILES.items():
+        parser.add_argument(f"--{key.replace('_', '-')}", dest=key, help=f"path of {name} (default DIR/{name})")
+    parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
+    parser.add_argument("--only", help="comma-separated items to run")
+    options = parser.parse_args(argv)
+    paths = {key: getattr(options, key) or os.path.join(options.dir, name) for key, name in FILES.items()}
+    return options, paths
+
+
+def main(argv=None):
+    options, paths = arguments(argv)
+    views = Views(paths, options.signoff_csv)
+    selected = ITEMS
+    if options.only:
+        wanted = options.only.split(",")
+        unknown = [name for name in wanted if name not in dict(ITEMS)]
+        if unknown:
+            print(f"{CHECK}: FAIL unknown items {', '.join(unknown)}")
+            return 1
+        selected = [(name, function) for name, function in ITEMS if name in wanted]
+    start = time.monotonic()
+    failed = []
+    for name, function in selected:
+        try:
+            passed, reason = function(views)
+        except ViewError as error:
+            passed, reason = False, str(error)
+        except Exception as error:
+            passed, reason = False, f"crashed: {type(error).__name__}: {error}"
+        print(f"{CHECK}: {name} {'PASS' if passed else 'FAIL'} {reason}", flush=True)
+        if not passed:
+            failed.append(name)
+    elapsed = time.monotonic() - start
+    folder = os.path.relpath(options.dir)
+    if failed:
+        print(f"{CHECK}: FAIL {len(failed)} of {len(selected)} items: {', '.join(failed)} ({folder}, {elapsed:.0f} s)")
+        return 1
+    print(f"{CHECK}: PASS all {len(selected)} items ({folder}, {elapsed:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
