@@ -83,12 +83,33 @@ last pass.
      - 0
      - 0
      - 965,005
+   * - 08a timing only, kit Liberty
+     - 6cf6b1a
+     - sign-off --only timing, PARTIAL (8 of 8 passed)
+     - +1.035
+     - 0
+     - +0.083
+     - 0
+     - not run
+     - 965,005
+   * - 08 same layout, make signoff with --record
+     - 26693a6
+     - sign-off, PASS (goals included), own checks pass
+     - +1.035
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 965,005
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
-04-signoff-pass.rst, 05-clean-signoff.rst and 06-window-module.rst (runs 06
-and 07), with the sign-off output of runs 04, 05 and 07 in the
-NN-signoff-excerpt.txt files and the loop tables of runs 04 and 07 in
-04-loops.txt and 07-loops.txt. pic.png is the routed layout of runs 06 and 07
-and place_congestion.png the congestion map after placement of the same
-build.
-signoff.csv holds the main figures of run 07, recorded by sign-off.
+04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06
+and 07) and 08-timing-alignment.rst (runs 08a and 08, the timing alignment,
+the clock skew and the worst paths), with the sign-off output of runs 04, 05,
+07 and 08 in the NN-signoff-excerpt.txt files, the loop tables of runs 04, 07
+and 08 in NN-loops.txt, and for run 08 the clock-tree figures
+(08-clock-tree.txt), the ten worst setup and hold endpoints
+(08-worst-paths.txt, written by worst_paths.py) and the views check
+(08-views-check.txt). pic.png is the routed layout of runs 06 to 08 and
+place_congestion.png the congestion map after placement of the same build.
+signoff.csv holds the main figures of run 08, recorded by sign-off.

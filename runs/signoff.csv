@@ -7,11 +7,11 @@ pic,core_area_um2,2.38268e+06
 pic,die_area_um2,2.57409e+06
 pic,excepted_endpoints,688
 pic,exceptions,8
-pic,hold_slack_ns,0.100185
+pic,hold_slack_ns,0.082693
 pic,max_delays_ns,58.6957
 pic,period_ns,8.6957
-pic,power_mw,36.6097
-pic,setup_slack_ns,1.37719
+pic,power_mw,37.0964
+pic,setup_slack_ns,1.03456
 pic,synth_cells,36058
 pic,timed_endpoints,40386
 pic,wire_length_um,2.6947e+06
