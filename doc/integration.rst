@@ -14,12 +14,13 @@ registers.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database into
-build/handoff/. They are build outputs and are not kept in the repository.
+``make handoff`` builds the views from the final layout into build/handoff/.
+They are build outputs and are not kept in the repository. ``make signoff``
+reads them back together (check-views in checks/README.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 20 26 54
 
    * - View
      - File
@@ -31,18 +32,18 @@ build/handoff/. They are build outputs and are not kept in the repository.
      - pic.lef
      - Abstract with signal pins, TopMetal1 supply pins and obstructions on
        Metal1 to Metal5
+   * - DEF
+     - pic.def
+     - Placed and routed layout, with the netlist's names
    * - Netlist
      - pic.v
      - Routed netlist with stitched scan chains
-   * - Liberty, slow
-     - pic_slow.lib
-     - 1.08 V, 125 C
-   * - Liberty, fast
-     - pic_fast.lib
-     - 1.32 V, -40 C for the cells with the macros at 1.32 V, -55 C
    * - SPEF
      - pic_slow.spef, pic_fast.spef
-     - Extracted parasitics at each corner, for flat timing of the chip
+     - Parasitics of the routed layout at each corner
+   * - Liberty
+     - pic_slow.lib, pic_fast.lib
+     - Boundary timing at each corner, written on that corner's SPEF
    * - SDC
      - pic_func.sdc, pic_shift.sdc
      - The block's constraints in each mode
@@ -50,9 +51,77 @@ build/handoff/. They are build outputs and are not kept in the repository.
      - pic.pins
      - Order of the pins on each edge, as used by the floorplan
 
-The Liberty views hold the block's boundary timing as seen from the routed
-layout. Where the chip is timed flat with pic.v and the SPEF, the Liberty views
-are not needed.
+The kit's extraction rules are nominal only. Each corner's SPEF is therefore
+the nominal extraction with every capacitance scaled, by 1.12 at the slow
+corner and by 0.88 at the fast one, while resistance stays nominal. Sign-off
+forms the corners' RC the same way, so the SPEF files hold what the block was
+signed off on and need no further scaling at the chip. Both Liberty views and
+both SPEF files were built on the kit's own standard-cell Liberty release
+(libs.ref/sg13g2_stdcell), which synthesis, layout and sign-off all read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Wires
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance x 1.12
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance x 0.88
+
+The kit characterizes its SRAM macros at -55 C for the fast corner and its
+standard cells at -40 C, so the fast views pair the two as the kit ships
+them. The macros are thus timed 15 degrees colder than the logic around them.
+The kit has no macro view at -40 C, so the difference cannot be measured
+here. Sign-off used the same pairing, and the chip should pair the same files
+when it times the block flat.
+
+The two SDC files are written by the timer from constraints/pic.sdc on the
+final layout and need none of the project's scripts. Port delays carry a
+``-reference_pin``, a register clock pin at the mean register clock arrival,
+so that they count from the same point as the port budgets. Port drivers are
+left out, since they are the chip's.
+
+
+Timing the block at the chip
+============================
+
+The block can be timed flat or by its Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Method
+     - Reads
+     - Leaves out
+   * - Flat
+     - pic.v with pic_slow.spef or pic_fast.spef, the kit's cell and macro
+       Liberty of the corner, and the exceptions of pic_func.sdc or
+       pic_shift.sdc merged into the chip's SDC
+     - Nothing of the block. The chip must apply its own derates (the block
+       was signed off with 5% early and late on cells and nets) and time the
+       two clocks as asynchronous, with the block's bound on the register
+       handshake crossing.
+   * - Liberty
+     - pic_slow.lib and pic_fast.lib in place of the block
+     - The block's internal paths, which its own sign-off covers. The arcs
+       carry no derate and no crosstalk. scan_en and test_mode have no arcs,
+       because the views are written in the functional mode with both held
+       at 0, so shift mode must be timed flat.
+
+In the Liberty views, setup and hold at the inputs and clock-to-output at the
+outputs count from the clk and cfg_clk pins and include the block's own clock
+tree. The insertion delay of each tree stands in min_clock_tree_path and
+max_clock_tree_path, so the chip's tree can balance its registers at the
+block's ports against the block's registers.
 
 
 Pins
@@ -89,22 +158,39 @@ Power
 =====
 
 The block has one supply, VDD and VSS. Its supply pins are its TopMetal1
-straps, which run north to south across the whole die. The block uses no
-TopMetal2, and the chip's TopMetal2 grid runs east to west over it and drops
-vias onto every strap that it crosses. That grid must keep 5 um between
-TopMetal2 lines where one is wider than 5 um and they run side by side for more
-than 50 um (the kit's rule TM2.bR).
+straps, 2.2 um wide at a pitch of 75.6 um, 18 for each rail, which run north
+to south across the whole die. The block draws nothing on TopMetal2. The
+chip's TopMetal2 grid runs east to west over it and drops TopVia2 arrays onto
+every strap that it crosses.
 
-The specification limits the static IR drop to 3% per rail. The block's
-analysis feeds each rail only where a TopMetal2 strap of the chip crosses a
-TopMetal1 strap of the block, with the chip's straps taken to be at most
-200 um apart (signoff/pic_power.toml, written by flow/ir_sources.py). The
-TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, 18 for each rail. The
-drop on the chip's grid down to those crossings adds to the block's, so the
-chip must budget its own share on top of the block's figure. At 36.4 mW on the
-workload the block's own drop is 0.85 mV or 0.070% (run 07 in runs/), which
-leaves
-nearly all of the 3% to the chip.
+The specification limits the static IR drop to 3% per rail. The block's own
+analysis feeds each rail only where a TopMetal2 strap of the chip crosses one
+of its TopMetal1 straps, at the points that signoff/pic_power.toml lists
+(written by flow/ir_sources.py from the final DEF). The figure holds only if
+the chip's grid provides those feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - The chip provides
+   * - TopMetal2 straps over the block
+     - East to west, at most 200 um apart, the first within 100 um of the
+       south edge (the feeds lie at y = 100, 300 ... 1,700 um)
+   * - Vias
+     - A TopVia2 array at every crossing of a TopMetal2 strap with a
+       TopMetal1 strap of the same rail
+   * - Spacing
+     - 5 um between TopMetal2 lines where one is wider than 5 um and they
+       run side by side for more than 50 um (the kit's rule TM2.bR)
+   * - IR budget
+     - The drop of the chip's grid down to those crossings, within 3% less
+       the block's own drop
+
+At 37.1 mW on the workload the block's own drop is 0.87 mV,
+or 0.072% of the supply (run 08 in runs/), which leaves the chip
+2.93% of the 3% for its grid.
 
 
 Clocks and resets
@@ -112,20 +198,35 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 46 40
 
    * - Pin
      - The chip provides
+     - Inside the block
    * - clk
      - 115 MHz (8.6957 ns), driven as from sg13g2_buf_8
+     - Tree of 9,189 register and 6 macro clock pins, mean register arrival
+       1.742 ns (slow) and 0.731 ns (fast) after the pin
    * - cfg_clk
      - 50 MHz (20 ns), asynchronous to clk, driven as from sg13g2_buf_8
+     - Tree of 133 register clock pins, mean arrival 0.486 ns
+       (slow) and 0.212 ns (fast)
    * - rst_n
      - Compute-domain reset, active low, at least 120 ns with both clocks
        running
+     - Asserted asynchronously, released through a two-flop synchronizer
+       on clk
    * - cfg_rst_n
      - Configuration-domain reset, active low, at least 120 ns with both
        clocks running
+     - The same on cfg_clk
+
+The port budgets count from the mean register clock arrival inside the block,
+so the chip's registers on the three links and the register port should be
+clocked at the block's mean arrival, as the insertion delays in the Liberty
+views give it. The registers at the block's ports lie within 0.143 ns of that
+mean at the slow corner (run 08). The six SRAM macros are clocked 0.53 to
+0.66 ns ahead of it on purpose, which the chip does not see.
 
 Both resets are asserted asynchronously and released inside the block, so the
 chip needs no reset synchronizer of its own for them. They may be released in
@@ -197,7 +298,49 @@ scan_out[6:0] are timed on clk, and cfg_rst_n, scan_in[7] and scan_out[7] on
 cfg_clk.
 
 In shift mode both clocks run at 50 ns (20 MHz) with scan_en and test_mode
-held at 1. test_mode passes the reset pins straight to the flops, so the chip
-must hold rst_n and cfg_rst_n high during shift. Chains 0 to 6 are clocked by
-clk and chain 7 by cfg_clk. The chain lengths are set when the chains are
-stitched (see runs/).
+held at 1.
+
+
+Scan
+====
+
+Every register of the block is on one of eight scan chains, stitched by
+location after placement. Chains 0 to 6 are clocked by clk and chain 7 by
+cfg_clk, so no chain crosses between the clocks and none needs a lockup
+latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 22 24
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Registers
+   * - 0 to 2, 4, 5
+     - clk
+     - scan_in[i]
+     - scan_out[i]
+     - 1,313 each
+   * - 3, 6
+     - clk
+     - scan_in[i]
+     - scan_out[i]
+     - 1,312 each
+   * - 7
+     - cfg_clk
+     - scan_in[7]
+     - scan_out[7]
+     - 133
+
+scan_en selects the scan data input of every register and opens every clock
+gate through its test enable. test_mode passes rst_n and cfg_rst_n straight to
+the registers, past their synchronizers, so the chip's test controller owns
+the resets in test and must hold both high while shifting. Both pins must be
+0 in functional operation. Shift runs at 20 MHz on both clocks, and a full
+load of the longest chain takes 1,313 cycles. Capture cycles run on the same
+clocks with scan_en low and test_mode high. That capture mode is not timed as
+a mode of its own; its paths are the functional ones, which meet 8.7 ns, at a
+50 ns period. The chain lengths are those of the final layout, traced and
+shifted by check-scan.
