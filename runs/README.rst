@@ -101,15 +101,26 @@ last pass.
      - 0
      - 0
      - 965,005
+   * - 09 release 1.0, clean checkout, make release
+     - 21b1bdd
+     - sign-off --release, PASS, own checks pass
+     - +1.035
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 965,005
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
-04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06
-and 07) and 08-timing-alignment.rst (runs 08a and 08, the timing alignment,
-the clock skew and the worst paths), with the sign-off output of runs 04, 05,
-07 and 08 in the NN-signoff-excerpt.txt files, the loop tables of runs 04, 07
-and 08 in NN-loops.txt, and for run 08 the clock-tree figures
-(08-clock-tree.txt), the ten worst setup and hold endpoints
-(08-worst-paths.txt, written by worst_paths.py) and the views check
-(08-views-check.txt). pic.png is the routed layout of runs 06 to 08 and
-place_congestion.png the congestion map after placement of the same build.
-signoff.csv holds the main figures of run 08, recorded by sign-off.
+04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
+07), 08-timing-alignment.rst (runs 08a and 08: the timing alignment, the clock
+skew and the worst paths) and 09-release.rst (release 1.0). The sign-off
+output of runs 04, 05, 07 and 08 is in the NN-signoff-excerpt.txt files and
+that of run 09 in 09-release-excerpt.txt, the loop tables of runs 04, 07 and
+08 in NN-loops.txt. For run 08 there are also the clock-tree figures
+(08-clock-tree.txt), the ten worst setup and hold endpoints (08-worst-paths.txt,
+written by worst_paths.py) and the views check (08-views-check.txt), and for
+run 09 the views check with its fault tests (09-views-check.txt). pic.png is
+the routed layout of runs 06 to 09 and place_congestion.png the congestion map
+after placement of the same build. signoff.csv holds the main figures of run
+08, recorded by sign-off.
