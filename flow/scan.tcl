@@ -80,8 +80,8 @@ proc swap_scan_flops {} {
     puts "scan: $swapped flops swapped to scan flops, $gates clock gates joined to scan_en"
 }
 
-# A tie cell or buffer whose net is left without loads goes with its net, and
-# so on back to the tie
+# A tie cell, buffer or inverter whose net is left without loads goes with its
+# net, and so on back along the chain
 proc remove_idle_ties {net} {
     if {$net eq "NULL"} return
     set loads 0
@@ -99,7 +99,7 @@ proc remove_idle_ties {net} {
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_tie* $master]} {
             odb::dbInst_destroy $driver
-        } elseif {[string match sg13g2_buf_* $master]} {
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
             set input [[$driver findITerm A] getNet]
             odb::dbInst_destroy $driver
             remove_idle_ties $input
