@@ -188,9 +188,9 @@ the chip's grid provides those feeds.
      - The drop of the chip's grid down to those crossings, within 3% less
        the block's own drop
 
-At 37.1 mW on the workload the block's own drop is 0.87 mV,
-or 0.072% of the supply (run 08 in runs/), which leaves the chip
-2.93% of the 3% for its grid.
+At 36.9 mW on the workload the block's own drop is 0.76 mV,
+or 0.063% of the supply (run 10 in runs/), which leaves the chip
+2.94% of the 3% for its grid.
 
 
 Clocks and resets
@@ -206,11 +206,11 @@ Clocks and resets
    * - clk
      - 115 MHz (8.6957 ns), driven as from sg13g2_buf_8
      - Tree of 9,189 register and 6 macro clock pins, mean register arrival
-       1.742 ns (slow) and 0.731 ns (fast) after the pin
+       1.751 ns (slow) and 0.742 ns (fast) after the pin
    * - cfg_clk
      - 50 MHz (20 ns), asynchronous to clk, driven as from sg13g2_buf_8
-     - Tree of 133 register clock pins, mean arrival 0.486 ns
-       (slow) and 0.212 ns (fast)
+     - Tree of 133 register clock pins, mean arrival 0.521 ns
+       (slow) and 0.221 ns (fast)
    * - rst_n
      - Compute-domain reset, active low, at least 120 ns with both clocks
        running
@@ -224,9 +224,9 @@ Clocks and resets
 The port budgets count from the mean register clock arrival inside the block,
 so the chip's registers on the three links and the register port should be
 clocked at the block's mean arrival, as the insertion delays in the Liberty
-views give it. The registers at the block's ports lie within 0.143 ns of that
-mean at the slow corner (run 08). The six SRAM macros are clocked 0.53 to
-0.66 ns ahead of it on purpose, which the chip does not see.
+views give it. The registers at the block's ports lie within 0.132 ns of that
+mean at the slow corner (run 10). The six SRAM macros are clocked 0.54 to
+0.71 ns ahead of it on purpose, which the chip does not see.
 
 Both resets are asserted asynchronously and released inside the block, so the
 chip needs no reset synchronizer of its own for them. They may be released in

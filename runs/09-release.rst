@@ -1,5 +1,9 @@
-Release 1.0
-===========
+Release run of commit 21b1bdd
+=============================
+
+This run was made as release 1.0 and passed. The idle inverter found in the
+hand-off SPEF was removed after it (run 10), so release 1.0 is the run of
+run 11 on the later commit (runs/11-release.rst).
 
 ``make release`` was run in a fresh clone of commit 21b1bdd with an empty
 build folder. It rebuilt synthesis, the layout, the GDS, the hand-off views

@@ -101,7 +101,7 @@ last pass.
      - 0
      - 0
      - 965,005
-   * - 09 release 1.0, clean checkout, make release
+   * - 09 release candidate, clean checkout, make release
      - 21b1bdd
      - sign-off --release, PASS, own checks pass
      - +1.035
@@ -110,6 +110,15 @@ last pass.
      - 0
      - 0
      - 965,005
+   * - 10 idle inverter removed, make signoff with --record
+     - 2560280
+     - sign-off, PASS (goals included), own checks pass
+     - +1.031
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 968,530
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
