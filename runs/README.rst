@@ -119,17 +119,27 @@ last pass.
      - 0
      - 0
      - 968,530
+   * - 11 release 1.0, clean checkout, make release
+     - ca1a80a
+     - sign-off --release, PASS, own checks pass
+     - +1.031
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 968,530
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
 07), 08-timing-alignment.rst (runs 08a and 08: the timing alignment, the clock
-skew and the worst paths) and 09-release.rst (release 1.0). The sign-off
-output of runs 04, 05, 07 and 08 is in the NN-signoff-excerpt.txt files and
-that of run 09 in 09-release-excerpt.txt, the loop tables of runs 04, 07 and
-08 in NN-loops.txt. For run 08 there are also the clock-tree figures
-(08-clock-tree.txt), the ten worst setup and hold endpoints (08-worst-paths.txt,
-written by worst_paths.py) and the views check (08-views-check.txt), and for
-run 09 the views check with its fault tests (09-views-check.txt). pic.png is
-the routed layout of runs 06 to 09 and place_congestion.png the congestion map
-after placement of the same build. signoff.csv holds the main figures of run
-08, recorded by sign-off.
+skew and the worst paths), 09-release.rst (the release run of the earlier
+commit), 10-idle-inverter.rst and 11-release.rst (release 1.0). The sign-off
+output of runs 04, 05, 07, 08 and 10 is in the NN-signoff-excerpt.txt files
+and that of runs 09 and 11 in NN-release-excerpt.txt, the loop tables of runs
+04, 07, 08 and 10 in NN-loops.txt. Runs 08 and 10 also have the clock-tree
+figures (NN-clock-tree.txt), the ten worst setup and hold endpoints
+(NN-worst-paths.txt, written by worst_paths.py) and the views check
+(NN-views-check.txt), and runs 09 and 11 the views check with its fault tests.
+pic.png is the routed layout of runs 10 and 11 and place_congestion.png the
+congestion map after placement of the same build. signoff.csv holds the main
+figures of run 10, recorded by sign-off.
