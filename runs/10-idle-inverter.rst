@@ -15,7 +15,7 @@ SPEF).
 One cell fewer changes the placement from there on, so run 10 was a whole
 ``make signoff SIGNOFF_FLAGS=--record`` at commit 2560280. It gave SIGNOFF
 PASS with 29 checks passed, goals included, and every own check passed
-(runs/10-signoff-excerpt.txt and the other 10-*.txt files).
+(runs/10-signoff-excerpt.txt and the other run 10 files).
 
 .. list-table::
    :header-rows: 1
