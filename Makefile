@@ -2,12 +2,42 @@
 #
 # Each stage is redone when the content of its inputs changes: a stamp file
 # holds their hashes and is only rewritten when they differ.
+#
+# Two configurations of the one RTL: pic, with four replica lanes, builds
+# under build/, and pic6, with six, under build/pic6/. Stage targets take
+# CONFIG=pic6 (default pic). all, handoff, views, checks, signoff and release
+# run both unless CONFIG is given.
+
+CONFIGS := pic pic6
+BOTH_GOALS := all handoff views checks signoff release
+
+ifeq ($(CONFIG),)
+ifneq ($(filter $(BOTH_GOALS),$(or $(MAKECMDGOALS),all)),)
+.PHONY: $(BOTH_GOALS)
+$(BOTH_GOALS):
+	@status=0; for config in $(CONFIGS); do $(MAKE) CONFIG=$$config $@ || status=1; done; exit $$status
+else
+CONFIG := pic
+endif
+endif
+
+ifneq ($(CONFIG),)
+
+# Configurations
+ifeq ($(CONFIG),pic)
+LANES := 4
+BUILD := build
+else ifeq ($(CONFIG),pic6)
+LANES := 6
+BUILD := build/pic6
+else
+$(error CONFIG is pic or pic6, not $(CONFIG))
+endif
 
 include tools/tools.mk
-include checks/checks.mk
 
-LANES ?= 4
-BUILD := build
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+POWER_SOURCES := signoff/$(CONFIG)_power.toml
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 HANDOFF_DIR := $(BUILD)/handoff
@@ -17,6 +47,8 @@ RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr ' ' '\n' | 
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
+
+include checks/checks.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff views picture signoff release ci-flow bench bench-lanes power-sources check-power-sources \
         equiv-synth equiv-place check-floorplan early clean FORCE
@@ -128,42 +160,41 @@ equiv-place: $(LAYOUT_DIR)/place.odb
 	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v,$(BUILD)/equiv/place)
 
 early: $(LAYOUT_DIR)/place.odb
-	signoff run signoff/pic.toml --early $(LAYOUT_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/early
 
 # Continuous integration: the flow through global placement and its checks
 ci-flow: place check-floorplan equiv-place early $(LAYOUT_DIR)/place.png
 
-# Testbench on an open simulator, and its lanes run on copies of the RTL
-# built for six and eight replica lanes
+# Testbench on an open simulator at the configuration's lane count, and the
+# lanes run at six and eight replica lanes
 bench:
-	tb/run.sh
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) tb/run.sh $(RTL_LIST) $(BUILD)/bench
 
 bench-lanes:
 	for lanes in 6 8; do \
-	    copy=$(BUILD)/lanes$$lanes; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	    sed -i 's/parameter int REPLICA_LANES = [0-9]*/parameter int REPLICA_LANES = '$$lanes'/' $$copy/rtl/pic.sv; \
-	    sed 's#^rtl/#'$$copy'/rtl/#' $(RTL_LIST) > $$copy/files.f; \
-	    tb/run.sh $$copy/files.f $(BUILD)/bench$$lanes +test=lanes || exit 1; \
+	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes tb/run.sh $(RTL_LIST) build/bench$$lanes +test=lanes || exit 1; \
 	done
 
 # Supply feed points for the IR-drop check, generated from the final DEF and
 # committed; sign-off stops if the committed file no longer matches the layout
 power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
-	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def signoff/pic_power.toml
+	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def $(POWER_SOURCES)
 
 check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
-	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def $(BUILD)/pic_power.toml
-	@diff -q -I '^# Generated' signoff/pic_power.toml $(BUILD)/pic_power.toml || \
-	    { echo "signoff/pic_power.toml is stale: run make power-sources"; exit 1; }
+	python3 flow/ir_sources.py $(LAYOUT_DIR)/final.def $(BUILD)/$(CONFIG)_power.toml
+	@diff -q -I '^# Generated' $(POWER_SOURCES) $(BUILD)/$(CONFIG)_power.toml || \
+	    { echo "$(POWER_SOURCES) is stale: run make CONFIG=$(CONFIG) power-sources"; exit 1; }
 
 # Sign-off: the command on the final layout, then the project's own checks;
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
 signoff: gds handoff picture check-power-sources
-	signoff run signoff/pic.toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(STAMPS) $(BUILD)/equiv
+
+endif

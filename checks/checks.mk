@@ -1,14 +1,17 @@
 # Project checks of the netlists and the layout, beside sign-off.
-# Inputs default to the routed block; give another netlist with
-# make check-reset-x CHECK_NETLIST=build/synth/pic.v, and so on.
+# Inputs default to the configuration's routed block; give another netlist
+# with make check-reset-x CHECK_NETLIST=build/synth/pic.v, and so on.
 
 include tools/sim_checks.mk
 
-CHECK_NETLIST ?= build/layout/final.v
-CHECK_DEF ?= build/layout/final.def
-CHECK_GDS ?= build/layout/pic.gds
-CHECK_LANES ?= $(if $(LANES),$(LANES),4)
-CHECK_VIEWS_DIR ?= build/handoff
+CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+CHECK_GDS ?= $(LAYOUT_DIR)/pic.gds
+CHECK_LANES ?= $(LANES)
+CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
+PIC_CHECKS_DIR ?= $(CURDIR)/$(BUILD)/checks
+PIC_SCAN_CHAINS ?= $(CURDIR)/$(LAYOUT_DIR)/scan_chains.txt
+export PIC_CHECKS_DIR PIC_SCAN_CHAINS
 
 .PHONY: checks check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults
 

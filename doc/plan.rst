@@ -144,6 +144,13 @@ not the block rate. The first synthesis gave 40,621 cells at six lanes, and
 four lanes (35,411 cells) come nearest to the 31,000-cell estimate, so
 REPLICA_LANES is 4 (run 01 in runs/). There are always three correlator lanes.
 
+With GPS and BeiDou tracked together, more than four strong satellites are
+often in view, so a second configuration, pic6, builds the same RTL with six
+replica lanes. The lane count comes from the define PIC_REPLICA_LANES (4 when
+it is not set), which each configuration's design file and synthesis set. Both
+configurations have the top ``pic`` with the same ports, clocks, modes and pin
+order, and each has its own outline, layout, views and sign-off.
+
 
 Formats
 =======
@@ -453,6 +460,38 @@ corners to the site grid, which gives a die of 1,407.15 x 1,829.295 um (ratio
 1.30000), a core of 1,346.88 x 1,769.04 um and a starting utilization of
 53.89% (runs 03 and 04 in runs/).
 
+The six-lane derivative (configuration pic6, the same RTL with
+REPLICA_LANES 6) is derived from its own synthesis in the same way. Its
+netlist enters the floorplan with 825,260 um2 of standard cells, so the core
+is (825,260 + 558,622) / 0.54 = 2,562,744 um2. The same rounding gives a die
+of 1,456.6 x 1,893.58 um (ratio 1.30000, 2,758,189 um2), a core of 1,396.32 x
+1,833.3 um and a starting utilization of 54.06%. The two extra lanes, the
+wider combiner and the larger staging registers add 99,749 um2 of cells, and
+the die grows by 49.45 um in width and 64.285 um in height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - pic (4 lanes)
+     - pic6 (6 lanes)
+   * - Standard cells at the floorplan, um2
+     - 725,511
+     - 825,260
+   * - Core, um
+     - 1,346.88 x 1,769.04
+     - 1,396.32 x 1,833.3
+   * - Die, um
+     - 1,407.15 x 1,829.295
+     - 1,456.6 x 1,893.58
+   * - Die area, um2
+     - 2,574,092
+     - 2,758,189
+   * - Starting utilization
+     - 53.89%
+     - 54.06%
+
 Rows and bands
 --------------
 
@@ -667,6 +706,8 @@ cells is 62,000. The first synthesis counted 2,270 cells in each replica lane,
 4,700 to 4,800 in each correlator lane and 5,900 in the estimate receiver, so
 the total at six lanes was 40,621 and four lanes were chosen. The frozen RTL
 synthesizes to 36,064 cells, 9,322 of them registers (run 04 in runs/).
+The six-lane configuration synthesizes to 41,322 cells, 10,492 of them
+registers (run 12 in runs/).
 
 
 Verification and sign-off
@@ -739,8 +780,12 @@ utilization it gives the die outline of 1,407.15 x 1,829.295 um given under
 Outline. From here on an RTL change needs a reason from a report, a review or
 a failing test, and is recorded in runs/.
 
-One change has been made since. Commit eda8752 moved the code-window logic
+Two changes have been made since. Commit eda8752 moved the code-window logic
 that the replica and correlator lanes held twice into pic_code_window, because
 the duplicate-code report showed the two copies. It keeps every register,
 clock and reset, and the equivalence checker proved the synthesized netlist of
-the new RTL equal to the frozen RTL (run 06 in runs/).
+the new RTL equal to the frozen RTL (run 06 in runs/). For the six-lane
+configuration, pic.sv then took the default of REPLICA_LANES from the define
+PIC_REPLICA_LANES, which is 4 when unset. The four-lane netlist that synthesis
+writes from it is identical, byte for byte, to the one before the change, and
+so is the routed layout (run 12 in runs/).

@@ -1,8 +1,13 @@
 // Parallel interference cancellation unit. Sample blocks are stored in two raw buffers, the strong satellites'
 // replicas are summed, weighted and subtracted into two residual buffers, and three correlator lanes correlate
 // each residual block for up to 12 weak channels in four passes while the next block is cancelled.
+// Replica lanes, set by each configuration
+`ifndef PIC_REPLICA_LANES
+`define PIC_REPLICA_LANES 4
+`endif
+
 module pic #(
-  parameter int REPLICA_LANES = 4
+  parameter int REPLICA_LANES = `PIC_REPLICA_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

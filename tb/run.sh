@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds the testbench on an open simulator, as sign-off does, and runs its
 # runs from the project root. Usage: tb/run.sh [FILE_LIST [BUILD_DIR [RUN...]]],
-# where a RUN is one run's plusargs (default: all twelve)
+# where a RUN is one run's plusargs (default: all twelve). BENCH_DEFINES adds
+# defines, such as +define+PIC_REPLICA_LANES=6.
 set -u
 cd "$(dirname "$0")/.."
 files=${1:-rtl/files.f}
@@ -17,7 +18,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module pic_tb \
-    -Mdir "$build/obj" -o pic_tb_sim +define+FUNCTIONAL \
+    -Mdir "$build/obj" -o pic_tb_sim +define+FUNCTIONAL ${BENCH_DEFINES:-} \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     tb/models/sg13g2_slgcp_1.sv -f "$files" tb/pic_tb.sv > "$build/build.log" 2>&1
