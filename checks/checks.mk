@@ -8,6 +8,7 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 CHECK_GDS ?= $(LAYOUT_DIR)/pic.gds
 CHECK_LANES ?= $(LANES)
+CHECK_CONFIG ?= $(CONFIG)
 CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
 PIC_CHECKS_DIR ?= $(CURDIR)/$(BUILD)/checks
 PIC_SCAN_CHAINS ?= $(CURDIR)/$(LAYOUT_DIR)/scan_chains.txt
@@ -37,12 +38,14 @@ check-clock-tree:
 	PIC_VIEWS=$(CHECK_VIEWS_DIR) $(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # Hand-off views read together, and the same check on damaged copies of them.
-# A view kept elsewhere takes its own option, such as --def FILE.
+# A view kept elsewhere takes its own option, such as --def FILE. The port
+# budgets are held to the configuration's row of runs/signoff.csv.
 CHECK_VIEWS_OPTIONS ?=
 
 check-views:
-	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_OPTIONS)
+	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)
 
+# The standard library's unittest, so that no test package is needed
 check-views-faults:
-	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_OPTIONS)" \
-	    $(CHECK_PYTHON) -m pytest -p no:cacheprovider -q -rA checks/test_views.py
+	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)" \
+	    $(CHECK_PYTHON) checks/test_views.py

@@ -4,8 +4,8 @@
 #
 # Environment: PIC_VIEWS (hand-off views, default build/handoff; the netlist
 # and the slow SPEF are read), PIC_SDC (default constraints/pic.sdc, read in
-# mode func), PIC_LANES (replica lanes, default 4), PIC_CHECKS_DIR (report
-# folder).
+# mode func), PIC_LANES (replica lanes of the configuration, required),
+# PIC_CHECKS_DIR (report folder).
 # Run from the project root: openroad -no_init -exit checks/loops.tcl
 
 set check_name loops
@@ -48,8 +48,22 @@ proc path_problem {ends period} {
     return ""
 }
 
+# Lane indices of a generate loop that own at least one register
+proc lane_indices {registers loop unit} {
+    set found {}
+    foreach name [dict keys $registers] {
+        if {[regexp "^${loop}\\\[(\\d+)\\\]\\.${unit}/" $name -> index] && $index ni $found} {
+            lappend found $index
+        }
+    }
+    lsort -integer $found
+}
+
 proc run {} {
-    set lanes [env_or PIC_LANES 4]
+    set lanes [env_or PIC_LANES ""]
+    if {![string is integer -strict $lanes] || $lanes < 1} {
+        verdict 0 "PIC_LANES is '$lanes', not the configuration's replica lane count"
+    }
     set out [file join [env_or PIC_CHECKS_DIR build/checks] loops]
     file mkdir $out
     set parasitics [load_views slow]
@@ -77,6 +91,19 @@ proc run {} {
     set registers [dict create]
     foreach cell [all_registers -cells] {
         dict set registers [get_full_name $cell] $cell
+    }
+
+    # A netlist with more lanes than the configuration would leave the extra
+    # lanes' loops unchecked, so the lanes found must be exactly those expected
+    foreach {loop unit count} [list gen_lane u_lane $lanes gen_corr u_corr 3] {
+        set found [lane_indices $registers $loop $unit]
+        set wanted {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend wanted $index
+        }
+        if {$found ne $wanted} {
+            verdict 0 "the netlist has $loop lanes {$found}, and the configuration has {$wanted}"
+        }
     }
 
     set rows {}
@@ -181,7 +208,7 @@ proc run {} {
     close $table
 
     set pass [expr {$failures == 0}]
-    verdict $pass "[llength $rows] loops, $bit_count register bits timed as single-cycle paths, $failures loops failing (table in $out/loops.txt)"
+    verdict $pass "[llength $rows] loops of $lanes replica and 3 correlator lanes, $bit_count register bits timed as single-cycle paths, $failures loops failing (table in $out/loops.txt)"
 }
 
 if {[catch run message]} {

@@ -1120,9 +1120,10 @@ def read_spef(path):
 # Views, read once each
 
 class Views:
-    def __init__(self, paths, signoff_csv):
+    def __init__(self, paths, signoff_csv, config):
         self.paths = paths
         self.signoff_csv = signoff_csv
+        self.config = config
         self.cache = {}
 
     def get(self, key, reader):
@@ -1438,17 +1439,18 @@ def item_liberty_corner(views):
                   f"(closest: {name} {kind} {table_name} {slow_value:.3f} against {fast_value:.3f} ns)")
 
 
-def read_slack(path):
+# The rows are named by sign-off configuration, whose top module is always pic
+def read_slack(path, config):
     if not os.path.isfile(path):
         raise ViewError(f"{path} not found")
     figures = {}
     with open(path, newline="", encoding="utf-8") as handle:
         for row in csv.reader(handle):
-            if len(row) == 3 and row[0] == DESIGN:
+            if len(row) == 3 and row[0] == config:
                 figures[row[1]] = row[2]
     if SLACK_FIGURE not in figures:
         others = ", ".join(f"{key} = {value}" for key, value in sorted(figures.items()) if "setup_slack" in key)
-        raise ViewError(f"{path} has no row {DESIGN},{SLACK_FIGURE}" + (f" (it has {others})" if others else ""))
+        raise ViewError(f"{path} has no row {config},{SLACK_FIGURE}" + (f" (it has {others})" if others else ""))
     return number(figures[SLACK_FIGURE], path)
 
 
@@ -1568,7 +1570,7 @@ def item_port_budgets(views):
         print(f"{CHECK}:   {line}")
 
     try:
-        slack = read_slack(views.signoff_csv)
+        slack = read_slack(views.signoff_csv, views.config)
     except ViewError as error:
         problems.append(str(error))
         slack = None
@@ -1811,6 +1813,8 @@ def arguments(argv=None):
     parser.add_argument("--dir", default=os.path.join(ROOT, "build", "handoff"), help="folder of the views")
     for key, name in FILES.items():
         parser.add_argument(f"--{key.replace('_', '-')}", dest=key, help=f"path of {name} (default DIR/{name})")
+    parser.add_argument("--config", required=True,
+                        help="sign-off configuration (pic or pic6), whose rows of the sign-off figures apply")
     parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
     parser.add_argument("--only", help="comma-separated items to run")
     options = parser.parse_args(argv)
@@ -1820,7 +1824,7 @@ def arguments(argv=None):
 
 def main(argv=None):
     options, paths = arguments(argv)
-    views = Views(paths, options.signoff_csv)
+    views = Views(paths, options.signoff_csv, options.config)
     selected = ITEMS
     if options.only:
         wanted = options.only.split(",")
@@ -1844,9 +1848,9 @@ def main(argv=None):
     elapsed = time.monotonic() - start
     folder = os.path.relpath(options.dir)
     if failed:
-        print(f"{CHECK}: FAIL {len(failed)} of {len(selected)} items: {', '.join(failed)} ({folder}, {elapsed:.0f} s)")
+        print(f"{CHECK}: FAIL {len(failed)} of {len(selected)} items: {', '.join(failed)} ({options.config}, {folder}, {elapsed:.0f} s)")
         return 1
-    print(f"{CHECK}: PASS all {len(selected)} items ({folder}, {elapsed:.0f} s)")
+    print(f"{CHECK}: PASS all {len(selected)} items ({options.config}, {folder}, {elapsed:.0f} s)")
     return 0
 
 

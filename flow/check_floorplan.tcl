@@ -298,8 +298,11 @@ proc scan_successors {net {depth 0}} {
     return $found
 }
 
+set chain_file $layout_dir/scan_chains.txt
+file delete $chain_file
 set chained [dict create]
 set lengths {}
+set chain_clocks {}
 for {set chain 0} {$chain <= $clk_chains} {incr chain} {
     set wanted_clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -338,6 +341,7 @@ for {set chain 0} {$chain <= $clk_chains} {incr chain} {
         fail "chain $chain ends on the synchronizer first stage $last"
     }
     lappend lengths $length
+    lappend chain_clocks $wanted_clock
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $chained [plain_name $inst]]} {
@@ -363,4 +367,14 @@ puts "check_floorplan: chains $lengths"
 if {$failures} {
     error "check_floorplan: $failures failures"
 }
+
+# Chains for the scan shift check to compare with the netlist that it traces
+set channel [open $chain_file w]
+puts $channel "# Scan chains of [file tail $::env(PIC_STAGE_IN)] traced by flow/check_floorplan.tcl: index clock length"
+set chain 0
+foreach length $lengths clock $chain_clocks {
+    puts $channel "$chain $clock $length"
+    incr chain
+}
+close $channel
 puts "check_floorplan: PASS"
