@@ -163,6 +163,11 @@ def used_code_memory(code_memory, estimates, lanes):
 
 # Cases
 
+def case_name(name, lanes):
+    """Cases for another lane count than the default go into a folder of their own (l6/NAME)."""
+    return name if lanes == model.DEFAULT_LANES else f"l{lanes}/{name}"
+
+
 @dataclass
 class Case:
     name: str
@@ -174,17 +179,18 @@ class Case:
     expect: tuple = ()
 
 
-def workload_case():
+def workload_case(lanes=model.DEFAULT_LANES):
+    """Every lane and every weak channel busy in every block."""
     rng = random.Random(1001)
     code_memory = full_code_memory(rng, range(4))
     satellites = []
-    for index in range(model.DEFAULT_LANES + model.WEAK_CHANNELS):
-        strong = index < model.DEFAULT_LANES
+    for index in range(lanes + model.WEAK_CHANNELS):
+        strong = index < lanes
         gps = index % 2 == 0
         length = GPS_LENGTH if gps else BEIDOU_LENGTH
         satellites.append(Satellite(
             kind=model.KIND_STRONG if strong else model.KIND_WEAK,
-            index=index if strong else index - model.DEFAULT_LANES,
+            index=index if strong else index - lanes,
             slot=index % 4,
             length=length,
             carrier_phase=rng.getrandbits(32),
@@ -193,8 +199,9 @@ def workload_case():
             code_rate=(GPS_RATE if gps else BEIDOU_RATE) + rng.randint(-2, 2),
             amplitude=rng.randint(25, 60) if strong else rng.randint(4, 10)))
 
-    case = Case("workload", 0xC0, code_memory,
-                expect=("late_word_crossings", "replica_word_crossings", "early_wrap"))
+    case = Case(case_name("workload", lanes), 0xC0, code_memory, lanes=lanes,
+                expect=("late_word_crossings", "replica_word_crossings", "early_wrap",
+                        "every_lane_busy"))
     for _ in range(4):
         case.samples += signal_raw(rng, satellites, code_memory, noise=30000)
         case.estimates += set_beats(satellites)
@@ -243,7 +250,7 @@ def lanes_case(lanes, seed):
     return case
 
 
-def codes_case():
+def codes_case(lanes=model.DEFAULT_LANES):
     rng = random.Random(1003)
     slot_of_length = {2048: 15, 2046: 8, 1023: 5, 1024: 5, 64: 0, 96: 10}
     code_memory = full_code_memory(rng, sorted(set(slot_of_length.values())))
@@ -303,14 +310,13 @@ def codes_case():
         (0, chip_phase(63, top), model.HALF_CHIP + 1),
         (2048, chip_phase(0), 1),
     ]
-    lanes = model.DEFAULT_LANES
     blocks = -(-len(strong_table) // lanes)
     while len(weak_table) < blocks * model.WEAK_CHANNELS:
         length = rng.choice((64, 96, 1023, 2046, 2048))
         phase = chip_phase(rng.randrange(length), rng.getrandbits(21))
         weak_table.append((length, phase, rng.randrange(model.HALF_CHIP)))
 
-    case = Case("codes", 0x90, code_memory,
+    case = Case(case_name("codes", lanes), 0x90, code_memory, lanes=lanes,
                 expect=("range_clamp", "late_word_crossings", "replica_word_crossings",
                         "every_word_entered", "every_replica_word_entered", "early_wrap"))
     for block in range(blocks):
@@ -323,12 +329,16 @@ def codes_case():
     return case
 
 
-def saturation_case():
-    """Weight 255 over eight coherent full-amplitude strong records (two dropped)."""
+def saturation_case(lanes=model.DEFAULT_LANES):
+    """Weight 255 over eight coherent full-amplitude strong records, those beyond the lanes dropped.
+
+    From five lanes on the weighted sum passes the 10-bit range, and the carrier takes it there
+    with both signs."""
     rng = random.Random(1004)
     code_memory = full_code_memory(rng, range(2))
-    case = Case("saturation", 0xFF, code_memory,
-                expect=(("cancel_saturated",) if model.DEFAULT_LANES >= 5 else ())
+    case = Case(case_name("saturation", lanes), 0xFF, code_memory, lanes=lanes,
+                expect=(("cancel_saturated", "cancel_saturated_high", "cancel_saturated_low")
+                        if lanes >= 5 else ())
                 + ("residual_saturated", "product_saturated", "raw_extremes", "dropped"))
     for block in range(2):
         carrier_phase = rng.getrandbits(32)
@@ -350,11 +360,11 @@ def saturation_case():
     return case
 
 
-def saturation_w0_case():
+def saturation_w0_case(lanes=model.DEFAULT_LANES):
     """Weight 0, so the residual is 16 * raw, with a clipped tone that matches channels 0 to 2."""
     rng = random.Random(1005)
     code_memory = full_code_memory(rng, range(2))
-    case = Case("saturation_w0", 0x00, code_memory,
+    case = Case(case_name("saturation_w0", lanes), 0x00, code_memory, lanes=lanes,
                 expect=("product_saturated", "raw_extremes"))
     for block in range(2):
         carrier_phase = rng.getrandbits(32)
@@ -364,7 +374,7 @@ def saturation_w0_case():
                          late_phase, GPS_RATE)
         strong = [Satellite(model.KIND_STRONG, lane, 1, GPS_LENGTH, rng.getrandbits(32),
                             carrier_freq, chip_phase(rng.randrange(GPS_LENGTH)), GPS_RATE, 255)
-                  for lane in range(model.DEFAULT_LANES)]
+                  for lane in range(lanes)]
 
         # Channel 0 is in phase, channel 1 a quarter cycle behind and channel 2 opposite.
         weak = [Satellite(model.KIND_WEAK, channel, 0, GPS_LENGTH,
@@ -379,40 +389,41 @@ def saturation_w0_case():
     return case
 
 
-def empty_case():
+def empty_case(lanes=model.DEFAULT_LANES):
     rng = random.Random(1006)
     code_memory = full_code_memory(rng, range(2))
 
     def full_set():
         satellites = []
-        for index in range(model.DEFAULT_LANES + model.WEAK_CHANNELS):
-            strong = index < model.DEFAULT_LANES
+        for index in range(lanes + model.WEAK_CHANNELS):
+            strong = index < lanes
             satellites.append(Satellite(
                 model.KIND_STRONG if strong else model.KIND_WEAK,
-                index if strong else index - model.DEFAULT_LANES,
+                index if strong else index - lanes,
                 index % 2, GPS_LENGTH, rng.getrandbits(32),
                 IF_FREQ + rng.randint(-1_000_000, 1_000_000),
                 chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21)),
                 GPS_RATE + rng.randint(-3, 3), rng.randint(40, 90) if strong else 0))
         return satellites
 
-    case = Case("empty", 0x80, code_memory, expect=("empty_set", "idle_after_busy"))
+    case = Case(case_name("empty", lanes), 0x80, code_memory, lanes=lanes,
+                expect=("empty_set", "idle_after_busy"))
     first = full_set()
-    case.samples += signal_raw(rng, first[:model.DEFAULT_LANES], code_memory, noise=20000)
+    case.samples += signal_raw(rng, first[:lanes], code_memory, noise=20000)
     case.estimates += set_beats(first)
     case.samples += random_raw(rng)
     case.estimates += set_beats([])
     last = full_set()
-    case.samples += signal_raw(rng, last[:model.DEFAULT_LANES], code_memory, noise=20000)
+    case.samples += signal_raw(rng, last[:lanes], code_memory, noise=20000)
     case.estimates += set_beats(last)
     return case
 
 
-def random_case():
+def random_case(lanes=model.DEFAULT_LANES):
     rng = random.Random(1007)
     slots = (0, 7, 11, 15)
     code_memory = full_code_memory(rng, slots)
-    case = Case("random", rng.randrange(1, 255), code_memory,
+    case = Case(case_name("random", lanes), rng.randrange(1, 255), code_memory, lanes=lanes,
                 expect=("range_clamp", "reserved_kind", "dropped"))
     for block in range(3):
         satellites = []
@@ -479,7 +490,7 @@ def lane_sums(lanes):
             sum(amplitude * model.SIN[index] for amplitude, index in lanes))
 
 
-def rounding_case(name, weight, residues, seed, expect):
+def rounding_case(name, weight, residues, seed, expect, lanes=model.DEFAULT_LANES):
     """Lane sums whose weighted value sits within four of the rounding half.
 
     Lanes 0 and 1 share a random code and add up to 2^15 on one path (Q in even blocks, I in odd
@@ -493,7 +504,7 @@ def rounding_case(name, weight, residues, seed, expect):
     products = lane_products()
     inverse = pow(weight, -1, 1 << 16)
 
-    case = Case(name, weight, code_memory, expect=expect)
+    case = Case(case_name(name, lanes), weight, code_memory, lanes=lanes, expect=expect)
     for block, residue_pair in enumerate(residues):
         path = 1 - block % 2
         # Not every group leaves a sum that two lanes can make, so try groups until one does.
@@ -532,6 +543,22 @@ def rounding_case(name, weight, residues, seed, expect):
     return case
 
 
+def rounding_cases(lanes=model.DEFAULT_LANES):
+    return [
+        rounding_case("rounding", 1, [(HALF - 4, HALF - 1), (HALF - 3, HALF - 2),
+                                      (HALF - 2, HALF - 3), (HALF - 1, HALF - 4)], 1010,
+                      ("below_half", "below_half_residues"), lanes),
+        rounding_case("rounding_w3", 3, [(HALF, HALF - 1), (HALF - 2, HALF)], 1011,
+                      ("below_half", "rounding_tie"), lanes),
+    ]
+
+
+def lane_count_cases(lanes):
+    """The cases of every run but lanes, made for another lane count (the lanes run has lanes_lN)."""
+    return ([workload_case(lanes), codes_case(lanes), saturation_case(lanes), saturation_w0_case(lanes)]
+            + rounding_cases(lanes) + [empty_case(lanes), random_case(lanes)])
+
+
 def all_cases():
     return [
         workload_case(),
@@ -541,14 +568,10 @@ def all_cases():
         codes_case(),
         saturation_case(),
         saturation_w0_case(),
-        rounding_case("rounding", 1, [(HALF - 4, HALF - 1), (HALF - 3, HALF - 2),
-                                      (HALF - 2, HALF - 3), (HALF - 1, HALF - 4)], 1010,
-                      ("below_half", "below_half_residues")),
-        rounding_case("rounding_w3", 3, [(HALF, HALF - 1), (HALF - 2, HALF)], 1011,
-                      ("below_half", "rounding_tie")),
+    ] + rounding_cases() + [
         empty_case(),
         random_case(),
-    ]
+    ] + lane_count_cases(6)
 
 
 # Coverage of each case's purpose
@@ -573,8 +596,8 @@ def every_word_entered(entries, lengths):
     return int(bool(lengths))
 
 
-def coverage(result):
-    counts = dict.fromkeys(("range_clamp", "reserved_kind", "dropped", "empty_set",
+def coverage(result, lanes):
+    counts = dict.fromkeys(("range_clamp", "reserved_kind", "dropped", "empty_set", "every_lane_busy",
                             "idle_after_busy", "cancel_saturated", "residual_saturated",
                             "product_saturated", "raw_extremes", "late_word_crossings",
                             "replica_word_crossings", "every_word_entered",
@@ -588,12 +611,15 @@ def coverage(result):
     replica_entries = set()
     replica_lengths = set()
     previous_lanes = set()
+    busy_blocks = 0
     for block in result.blocks:
         estimate_set = block.estimate_set
         if not estimate_set.strong and not estimate_set.weak:
             counts["empty_set"] += 1
         counts["idle_after_busy"] += len(previous_lanes - set(estimate_set.strong))
         previous_lanes = set(estimate_set.strong)
+        if set(estimate_set.strong) == set(range(lanes)):
+            busy_blocks += 1
 
         for raw, cancel, residual in zip(block.raw_i + block.raw_q,
                                          block.cancel_i + block.cancel_q,
@@ -625,6 +651,7 @@ def coverage(result):
                     if abs(model.round_shift(mixed, 1)) > 8191:
                         counts["product_saturated"] += 1
 
+    counts["every_lane_busy"] = int(busy_blocks == len(result.blocks))
     counts["every_word_entered"] = every_word_entered(late_entries, late_lengths)
     counts["every_replica_word_entered"] = every_word_entered(replica_entries, replica_lengths)
     return counts
@@ -653,12 +680,17 @@ def rounding_counts(result, weight):
 
 
 def cancel_saturations(result, weight):
-    count = 0
+    """Samples whose weighted sum passes the 10-bit range, above it and below it."""
+    high = 0
+    low = 0
     for block in result.blocks:
         for total in block.sum_i + block.sum_q:
-            if not -512 <= model.round_shift(total * weight, 16) <= 511:
-                count += 1
-    return count
+            cancel = model.round_shift(total * weight, 16)
+            if cancel > 511:
+                high += 1
+            elif cancel < -512:
+                low += 1
+    return {"cancel_saturated": high + low, "cancel_saturated_high": high, "cancel_saturated_low": low}
 
 
 # Writing and checking
@@ -667,8 +699,8 @@ def write_case(case, folder):
     code_memory = used_code_memory(case.code_memory, case.estimates, case.lanes)
     result = model.run_model(code_memory, case.weight, case.samples, case.estimates,
                              lanes=case.lanes)
-    counts = coverage(result)
-    counts["cancel_saturated"] = cancel_saturations(result, case.weight)
+    counts = coverage(result, case.lanes)
+    counts.update(cancel_saturations(result, case.weight))
     counts.update(rounding_counts(result, case.weight))
     missing = [item for item in case.expect if not counts[item]]
     if missing:
@@ -707,11 +739,29 @@ def generate(root, verbose):
                   f"code words {params[8]:3}  dropped {params[6]}  status {params[7]:#x}  ({covered})")
 
 
+def case_folders(root):
+    """Case folders below root by relative path (l6/workload), and files that lie outside them.
+
+    A case folder is one with no folder inside; a folder such as l6 only groups cases."""
+    folders = set()
+    stray = []
+    if not root.is_dir():
+        return folders, stray
+    for path in sorted(root.rglob("*")):
+        if path.is_dir() and not any(child.is_dir() for child in path.iterdir()):
+            folders.add(path.relative_to(root).as_posix())
+    for path in sorted(root.rglob("*")):
+        if path.is_file() and path.parent.relative_to(root).as_posix() not in folders:
+            stray.append(path.relative_to(root).as_posix())
+    return folders, stray
+
+
 def differences(expected_root, actual_root):
     found = []
-    expected_cases = {path.name for path in expected_root.iterdir() if path.is_dir()}
-    actual_cases = {path.name for path in actual_root.iterdir() if path.is_dir()} \
-        if actual_root.is_dir() else set()
+    expected_cases, _ = case_folders(expected_root)
+    actual_cases, stray = case_folders(actual_root)
+    for name in stray:
+        found.append(f"{name}: not made by the generator")
     for name in sorted(expected_cases - actual_cases):
         found.append(f"{name}: missing")
     for name in sorted(actual_cases - expected_cases):

@@ -110,3 +110,26 @@ def test_result_order():
     result = model.run_model(code_memory, 0, [0] * 256, beats + [0])
     tags = [beat >> 48 for beat in result.result_beats]
     assert tags == [0, 1, 2, 28, 29, 30, 44, 45, 46]
+
+
+def test_cancel_saturates_at_six_lanes():
+    # Six coherent lanes at amplitude 255 on chip 0 (+1). The carrier steps half a cycle per
+    # sample, so sample 0 sits at index 0 (cos 127, sin 2) and sample 1 at index 128 (cos -127,
+    # sin -2). Records 6 and 7 are dropped at six lanes, and 4 to 7 at four.
+    code_memory = {0: 0}
+    beats = []
+    for lane in range(8):
+        beats += estimate_record(model.KIND_STRONG, lane, 0, 64, 0, 0x80000000, 0, 0, amplitude=255)
+    result = model.run_model(code_memory, 255, [0] * 256, beats + [0], lanes=6)
+    block = result.blocks[0]
+    assert (block.sum_i[0], block.sum_q[0]) == (194310, 3060)
+    assert (block.cancel_i[:2], block.cancel_q[:2]) == ([511, -512], [12, -12])
+    assert (block.residual_i[:2], block.residual_q[:2]) == ([-128, 127], [-12, 12])
+    assert result.residual_words[0] == 0x0C7FF480
+    assert result.status.dropped == 2
+
+    # At four lanes the same records stay within 504
+    result = model.run_model(code_memory, 255, [0] * 256, beats + [0], lanes=4)
+    block = result.blocks[0]
+    assert (block.cancel_i[:2], block.cancel_q[:2]) == ([504, -504], [8, -8])
+    assert result.status.dropped == 4

@@ -18,6 +18,8 @@ module pic_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5049_4301;
   localparam int CORRELATOR_LANES = 3;
+  // Cases for this lane count sit in the case root, those for another count N in its folder lN
+  localparam int BASE_LANES = 4;
   localparam int WEAK_CHANNELS = 12;
 
   localparam logic [3:0] STATUS_RANGE = 4'b0001;
@@ -100,6 +102,7 @@ module pic_tb;
   // Run state
   string test_name;
   string case_root;
+  string lane_folder;
   string case_name;
   int unsigned seed;
   real clk_period_ns;
@@ -573,13 +576,18 @@ module pic_tb;
     reg_access(1'b0, address, 32'h0, value);
   endtask
 
+  task automatic compare_register(input logic [11:0] address, input logic [31:0] mask,
+                                  input logic [31:0] expected, input string name, input logic [31:0] value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s (0x%03h): expected 0x%08h under mask 0x%08h, read 0x%08h",
+                     name, address, expected & mask, mask, value));
+  endtask
+
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask,
                             input logic [31:0] expected, input string name);
     logic [31:0] value;
     reg_read(address, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("%s (0x%03h): expected 0x%08h under mask 0x%08h, read 0x%08h",
-                     name, address, expected & mask, mask, value));
+    compare_register(address, mask, expected, name, value);
   endtask
 
   // Resets
@@ -619,7 +627,7 @@ module pic_tb;
 
   // Unit set-up
   task automatic use_case(input string name);
-    load_case(name);
+    load_case({lane_folder, name});
   endtask
 
   task automatic load_codes();
@@ -633,9 +641,12 @@ module pic_tb;
     end
   endtask
 
-  task automatic configure_unit();
-    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    reg_expect(ADDR_CONFIG, 32'h0000_00FF, {24'h0, 4'(CORRELATOR_LANES), 4'(case_lanes)}, "CONFIG");
+  task automatic check_config(input logic [31:0] value);
+    compare_register(ADDR_CONFIG, 32'h0000_00FF, {24'h0, 4'(CORRELATOR_LANES), 4'(case_lanes)}, "CONFIG",
+                     value);
+  endtask
+
+  task automatic load_settings();
     reg_expect(ADDR_STATUS, 32'h0000_000F, {28'h0, status_expected}, "STATUS before loading codes");
     load_codes();
     reg_write(ADDR_WEIGHT, {24'h0, case_weight});
@@ -643,6 +654,28 @@ module pic_tb;
     reg_write(ADDR_STATUS, {28'h0, STATUS_CODE_LOST});
     status_expected = status_expected & ~STATUS_CODE_LOST;
     reg_expect(ADDR_STATUS, 32'h0000_000F, {28'h0, status_expected}, "STATUS after loading codes");
+  endtask
+
+  task automatic configure_unit();
+    logic [31:0] value;
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_read(ADDR_CONFIG, value);
+    check_config(value);
+    load_settings();
+  endtask
+
+  // First case of a run. CONFIG is read before the case is loaded, since its lane count picks the
+  // case folder. The accesses are those of configure_unit, in the same order.
+  task automatic start_case(input string name);
+    logic [31:0] value;
+    int lanes;
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_read(ADDR_CONFIG, value);
+    lanes = int'(value[3:0]);
+    lane_folder = lanes == BASE_LANES ? "" : $sformatf("l%0d/", lanes);
+    use_case(name);
+    check_config(value);
+    load_settings();
   endtask
 
   task automatic set_traffic(input int sample_gaps, input int estimate_gaps, input int mode,
@@ -866,12 +899,43 @@ module pic_tb;
     reg_expect(ADDR_WINDOW_BLOCK, 32'h0001_0000, 32'h0, "WINDOW_BLOCK.VALID after rst_n");
   endtask
 
+  // Sets of the case that leave a replica lane without a strong record
+  function automatic int sets_with_idle_lanes();
+    int i;
+    int idle_sets;
+    int index;
+    logic [15:0] loaded;
+    i = 0;
+    idle_sets = 0;
+    loaded = '0;
+    while (i < case_est_beats) begin
+      if (estimates[i][63:62] == 2'd0) begin
+        if (loaded != 16'((1 << case_lanes) - 1))
+          idle_sets++;
+        loaded = '0;
+        i += 1;
+      end else begin
+        index = int'(estimates[i][59:56]);
+        if (estimates[i][63:62] == 2'd1 && index < case_lanes)
+          loaded[index] = 1'b1;
+        i += 3;
+      end
+    end
+    return idle_sets;
+  endfunction
+
   // Run: workload
   task automatic run_workload();
     int interval;
     int worst;
-    use_case("workload");
-    configure_unit();
+    int idle_sets;
+    start_case("workload");
+    // The block interval and the power activity are only meaningful with every lane busy
+    idle_sets = sets_with_idle_lanes();
+    if (idle_sets != 0)
+      fail($sformatf("case %s: %0d sets leave a replica lane idle", case_name, idle_sets));
+    else
+      $display("workload: every set loads all %0d replica lanes", case_lanes);
     set_traffic(0, 0, ACC_ALWAYS, 0);
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
     start_segment(WORKLOAD_REPEATS, 1'b1, 1'b1, 1'b1);
@@ -895,8 +959,7 @@ module pic_tb;
 
   // Run: stalls on every link
   task automatic run_stalls();
-    use_case("workload");
-    configure_unit();
+    start_case("workload");
     set_traffic(35, 35, ACC_STALLS, 30);
     start_segment(1, 1'b1, 1'b1, 1'b1);
     finish_segment(1'b1);
@@ -935,10 +998,11 @@ module pic_tb;
   task automatic run_lanes();
     logic [31:0] value;
     reg_read(ADDR_CONFIG, value);
-    if (value[3:0] == 4'd4)
-      use_case("lanes");
+    // The lanes cases of every lane count sit in the case root
+    if (value[3:0] == 4'(BASE_LANES))
+      load_case("lanes");
     else
-      use_case($sformatf("lanes_l%0d", value[3:0]));
+      load_case($sformatf("lanes_l%0d", value[3:0]));
     configure_unit();
     set_traffic(10, 10, ACC_RANDOM, 10);
     run_block_by_block(1'b0);
@@ -954,8 +1018,7 @@ module pic_tb;
 
   // Run: saturation at both weight extremes, then rounding just below and at the half
   task automatic run_saturation();
-    use_case("saturation");
-    configure_unit();
+    start_case("saturation");
     set_traffic(0, 0, ACC_ALWAYS, 0);
     run_block_by_block(1'b1);
     change_case("saturation_w0");
@@ -1088,8 +1151,7 @@ module pic_tb;
   // Run: code lengths, clamps, word and wrap crossings, register access to the code memories
   task automatic run_codes();
     logic [31:0] value;
-    use_case("codes");
-    configure_unit();
+    start_case("codes");
     set_traffic(5, 5, ACC_RANDOM, 5);
     start_segment(1, 1'b1, 1'b1, 1'b1);
     finish_segment(1'b1);
@@ -1224,8 +1286,7 @@ module pic_tb;
   task automatic run_window();
     int shown_block;
     bit shown_valid;
-    use_case("workload");
-    configure_unit();
+    start_case("workload");
     set_traffic(0, 0, ACC_ALWAYS, 0);
     start_segment(3 * WORKLOAD_REPEATS, 1'b1, 1'b1, 1'b1);
     read_across_moves(14);
@@ -1245,8 +1306,7 @@ module pic_tb;
   // Run: sets far ahead of their blocks, then late, with an empty set between full ones
   task automatic run_sets();
     int expected_beats;
-    use_case("empty");
-    configure_unit();
+    start_case("empty");
     set_traffic(0, 20, ACC_ALWAYS, 0);
 
     // Sets first: the unit takes set 0 and waits for block 0 before taking more
@@ -1278,8 +1338,7 @@ module pic_tb;
   // Run: rst_n alone
   task automatic run_reset_clk();
     logic [31:0] value;
-    use_case("random");
-    configure_unit();
+    start_case("random");
     set_traffic(10, 10, ACC_RANDOM, 10);
     start_segment(1, 1'b1, 1'b1, 1'b1);
 
@@ -1318,8 +1377,7 @@ module pic_tb;
   task automatic run_reset_cfg();
     logic [31:0] value;
     logic [63:0] word;
-    use_case("workload");
-    configure_unit();
+    start_case("workload");
     set_traffic(5, 5, ACC_RANDOM, 5);
     start_segment(1, 1'b1, 1'b1, 1'b1);
     wait (res_seen >= 6);
@@ -1351,8 +1409,7 @@ module pic_tb;
   // Run: both resets, together and overlapping
   task automatic run_reset_both();
     logic [31:0] value;
-    use_case("random");
-    configure_unit();
+    start_case("random");
     set_traffic(10, 10, ACC_RANDOM, 10);
     start_segment(1, 1'b1, 1'b1, 1'b1);
 
@@ -1431,8 +1488,7 @@ module pic_tb;
     int previous_blocks;
     int choice;
     logic [31:0] value;
-    use_case("random");
-    configure_unit();
+    start_case("random");
     set_traffic(host_random(50), host_random(50), ACC_STALLS, host_random(60));
     $display("random traffic: sample gaps %0d%%, estimate gaps %0d%%, result gaps %0d%%", smp_gap_percent,
              est_gap_percent, acc_gap_percent);
@@ -1482,6 +1538,7 @@ module pic_tb;
       seed = 1;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    lane_folder = "";
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       timeout_us = 6000;
     time_limit_ns = 1000.0 * timeout_us;
