@@ -141,7 +141,8 @@ $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
 # Pictures, drawn from the DEF
 picture: $(LAYOUT_DIR)/pic.png
 $(LAYOUT_DIR)/pic.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	PIC_DEF=$< PIC_IMAGE=$@ PIC_CONGESTION= QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	PIC_DEF=$< PIC_IMAGE=$@ PIC_SMALL_IMAGE=$(LAYOUT_DIR)/pic_small.png PIC_CONGESTION= QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	PIC_DEF=$(LAYOUT_DIR)/place.def PIC_IMAGE=$@ PIC_CONGESTION=$(LAYOUT_DIR)/place_congestion.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/place_picture.log 2>&1
@@ -189,7 +190,7 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
 signoff: gds handoff picture check-power-sources
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k check-floorplan checks || status=1; exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -7,6 +7,11 @@ and had only the specification's requirements and the plan. They worked
 concrete cases through it and reported the faults they could show. Rows 1 to
 16 come from that review. Rows S1 to S4 come from a second review of the plan,
 which worked through resets, set pairing, short codes and the code memories.
+Rows P1 and P2 come from a review of the six-lane configuration's floorplan
+(pic6), made on its synthesized and placed database before its clock tree and
+routing. It worked through the outline, the west pins, the macros, the power
+feed, the clock tree and the port and loop budgets, and found those sound
+apart from the two rows.
 Every fix is in PIC specification and plan or PIC ports and registers.
 
 The last column names the testbench run (by its +test name), the run record in
@@ -196,3 +201,28 @@ runs/).
        clear at the next clk edge.
      - +test=reset_clk, which asserts rst_n during code writes, checks
        CODE_LOST and SEQUENCE and reloads. Sign-off hold at both corners.
+   * - P1
+     - pic6's sign-off had no supply feed points. signoff/pic6.toml included
+       no power file, so make CONFIG=pic6 signoff stopped at
+       check-power-sources, and without one sign-off feeds each rail along
+       every TopMetal1 pin, which reads better than the 162 VDD and 171 VSS
+       strap crossings that the chip's grid provides.
+     - medium
+     - flow/ir_sources.py writes signoff/pic6_power.toml from pic6's final
+       DEF (make CONFIG=pic6 power-sources), and pic6.toml includes it, as
+       pic.toml includes pic_power.toml.
+     - make CONFIG=pic6 check-power-sources and the ir check of pic6's whole
+       sign-off (run 13).
+   * - P2
+     - The band heights count every unit outside both band lists half to
+       each band. In pic6 the estimate receiver's weak staging (85,241 um2)
+       outweighs its strong staging (44,678 um2), and u_regs and u_block_ctrl
+       (18,236 um2) are placed in band 2, so band 1 holds about 394,300 um2
+       and band 2 about 430,900 um2. The derived bands then start at 0.399
+       and 0.460 density, not equal. pic has the same split.
+     - low
+     - None. Placement evens the bands out (0.527 and 0.538 in pic6, 0.507
+       and 0.524 in pic), and pic6's global route has no overflow. A split by
+       instance name would also move the released four-lane floorplan.
+     - place_bands.txt and the global route of run 12, and the detailed
+       route of run 12 with no DRC markers.

@@ -498,8 +498,10 @@ Rows and bands
 The data flow runs from south to north, as the west pins do. The macros sit in
 four rows against the east core edge, which leaves a logic column along the
 west edge for the links and for traffic between the bands. Over a macro only
-Metal5 is free, and it runs east to west, so all north to south traffic uses
-the west column.
+Metal5 is free, and it runs east to west, so north to south traffic uses the
+west column. The router also uses the 30 um strip between the macros and the
+east die edge as a second channel: in pic's routed layout 79 of the 194 nets
+that cross rows B and M run there on Metal2 and Metal4.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,11 @@ read_def $::env(PIC_DEF)
 
 save_image -resolution 1.5 -display_option {{Misc/Scale bar} true} $::env(PIC_IMAGE)
 
+# Small picture for the README, without the signal wires
+if {[info exists ::env(PIC_SMALL_IMAGE)] && $::env(PIC_SMALL_IMAGE) ne ""} {
+    save_image -width 480 -display_option {{Misc/Scale bar} true} -display_option {{Nets/Signal} false} $::env(PIC_SMALL_IMAGE)
+}
+
 if {$::env(PIC_CONGESTION) ne ""} {
     source $platform_dir/make_tracks.tcl
     set_routing_layers -signal $signal_layers

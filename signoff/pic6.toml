@@ -1,4 +1,4 @@
-include = ["signoff/pic6.limits.toml"]
+include = ["signoff/pic6.limits.toml", "signoff/pic6_power.toml"]
 design = "designs/pic6.json"
 
 [files]
