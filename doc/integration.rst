@@ -10,12 +10,18 @@ each other, and draws its supply from TopMetal1 straps that the chip's
 TopMetal2 grid feeds. The ports and registers are specified in PIC ports and
 registers.
 
+The block comes in two configurations of the same RTL: pic, with four replica
+lanes, and pic6, with six. Both have the top ``pic`` with the same ports,
+clocks, modes and pin order, so a chip takes either one. This document
+describes pic, and the last section gives what differs in pic6.
+
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final layout into build/handoff/.
-They are build outputs and are not kept in the repository. ``make signoff``
+``make handoff`` builds the views from the final layout into build/handoff/
+for pic and build/pic6/handoff/ for pic6, with the same file names. They are
+build outputs and are not kept in the repository. ``make signoff``
 reads them back together (check-views in checks/README.rst).
 
 .. list-table::
@@ -344,3 +350,58 @@ clocks with scan_en low and test_mode high. That capture mode is not timed as
 a mode of its own; its paths are the functional ones, which meet 8.7 ns, at a
 50 ns period. The chain lengths are those of the final layout, traced and
 shifted by check-scan.
+
+
+Six-lane configuration (pic6)
+=============================
+
+pic6 removes six strong satellites per block instead of four. Its views have
+the same names and forms as pic's and are signed off at the same targets. The
+table gives what differs at the chip, from run 13 in runs/ for pic6 and run 10
+for pic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - pic
+     - pic6
+   * - Die
+     - 1,407.15 x 1,829.295 um (2,574,092 um2)
+     - 1,456.6 x 1,893.58 um (2,758,189 um2)
+   * - West pins (Metal3, y from the south edge)
+     - smp 113.76 to 224.64 um, est 730.08 to 948.48 um, acc 1,228.32 to
+       1,413.12 um
+     - smp 113.76 to 224.64 um, est 835.2 to 1,053.6 um, acc 1,312.8 to
+       1,497.6 um
+   * - North pins (Metal4, x from the west edge)
+     - 39.9 to 375.9 um
+     - 39.9 to 375.9 um, on the higher north edge
+   * - TopMetal1 supply straps
+     - 18 VDD and 18 VSS, x = 81.64 to 1,366.84 um (VDD) and 43.84 to
+       1,329.04 um (VSS)
+     - 18 VDD and 19 VSS, the extra VSS strap at x = 1,404.64 um
+   * - Feed points (signoff/NAME_power.toml)
+     - 162 VDD and 162 VSS, at y = 100 to 1,700 um
+     - 162 VDD and 171 VSS, at y = 100 to 1,700 um
+   * - clk insertion, mean register arrival, slow and fast
+     - 1.751 ns and 0.742 ns, 9,189 register pins
+     - 1.711 ns and 0.758 ns, 10,359 register pins
+   * - cfg_clk insertion, slow and fast
+     - 0.521 ns and 0.221 ns
+     - 0.508 ns and 0.221 ns
+   * - Scan chains 0 to 6 (clk), chain 7 (cfg_clk)
+     - 1,313 or 1,312 registers, 133
+     - 1,480 or 1,479 registers, 133
+   * - Power on the workload, typical corner
+     - 36.9 mW
+     - 39.7 mW
+   * - Own IR drop (VDD)
+     - 0.76 mV (0.063%)
+     - 1.03 mV (0.086%)
+
+pic6's TopMetal2 straps follow the same rule as pic's: east to west, at most
+200 um apart, the first within 100 um of the south edge. The north-most
+193.58 um of pic6 then has no strap of its own, which its IR figure already
+allows for. A full shift of pic6's longest chain takes 1,480 cycles.

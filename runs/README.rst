@@ -128,18 +128,42 @@ last pass.
      - 0
      - 0
      - 968,530
+   * - 12 pic6 first layout, sign-off of logic, timing and layout
+     - 9619fb7 and working tree
+     - final database; 20 checks run, all PASS
+     - +1.0725
+     - 0
+     - +0.0585
+     - 0 (2 edges at capacity, free tracks left)
+     - 0 router markers; DRC not run
+     - 1,113,560
+   * - 13 pic6, make signoff with --record
+     - 176ff8c
+     - sign-off, PASS (goals included), own checks pass
+     - +1.073
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,113,560
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
 07), 08-timing-alignment.rst (runs 08a and 08: the timing alignment, the clock
 skew and the worst paths), 09-release.rst (the release run of the earlier
-commit), 10-idle-inverter.rst and 11-release.rst (release 1.0). The sign-off
+commit), 10-idle-inverter.rst and 11-release.rst (release 1.0), and for the six-lane
+configuration pic6 12-pic6-layout.rst (its first layout and the floorplan
+review) and 13-pic6-signoff.rst. The sign-off
 output of runs 04, 05, 07, 08 and 10 is in the NN-signoff-excerpt.txt files
 and that of runs 09 and 11 in NN-release-excerpt.txt, the loop tables of runs
 04, 07, 08 and 10 in NN-loops.txt. Runs 08 and 10 also have the clock-tree
 figures (NN-clock-tree.txt), the ten worst setup and hold endpoints
 (NN-worst-paths.txt, written by worst_paths.py) and the views check
 (NN-views-check.txt), and runs 09 and 11 the views check with its fault tests.
-pic.png is the routed layout of runs 10 and 11 and place_congestion.png the
-congestion map after placement of the same build. signoff.csv holds the main
-figures of run 10, recorded by sign-off.
+Run 13 has the same set of files as run 10 (13-signoff-excerpt.txt,
+13-loops.txt, 13-clock-tree.txt, 13-worst-paths.txt, 13-views-check.txt).
+pic.png is the routed layout of runs 10 and 11 and pic6.png that of run 13,
+both drawn small without the signal wires by flow/picture.tcl (make
+picture), and place_congestion.png the congestion map after placement of run
+10's build. signoff.csv holds the main figures of run 10 (rows pic) and run
+13 (rows pic6), recorded by sign-off.

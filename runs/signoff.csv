@@ -15,3 +15,19 @@ pic,setup_slack_ns,1.03133
 pic,synth_cells,36058
 pic,timed_endpoints,40386
 pic,wire_length_um,2.67903e+06
+pic6,bench_block_interval,4218
+pic6,bench_workload_end_ns,401334
+pic6,bench_workload_start_ns,91432
+pic6,cell_area_um2,1.11356e+06
+pic6,core_area_um2,2.55987e+06
+pic6,die_area_um2,2.75819e+06
+pic6,excepted_endpoints,688
+pic6,exceptions,8
+pic6,hold_slack_ns,0.058504
+pic6,max_delays_ns,58.6957
+pic6,period_ns,8.6957
+pic6,power_mw,39.7191
+pic6,setup_slack_ns,1.07253
+pic6,synth_cells,41316
+pic6,timed_endpoints,45432
+pic6,wire_length_um,2.99028e+06
