@@ -146,6 +146,15 @@ last pass.
      - 0
      - 0
      - 1,113,560
+   * - 14 release 1.1, clean checkout, make release (pic and pic6)
+     - 7d4e604
+     - sign-off --release, PASS for both, own checks pass
+     - +1.031 (pic), +1.073 (pic6)
+     - 0
+     - +0.052 (pic), +0.059 (pic6)
+     - 0
+     - 0
+     - 968,530 (pic), 1,113,560 (pic6)
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -153,7 +162,8 @@ Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 skew and the worst paths), 09-release.rst (the release run of the earlier
 commit), 10-idle-inverter.rst and 11-release.rst (release 1.0), and for the six-lane
 configuration pic6 12-pic6-layout.rst (its first layout and the floorplan
-review) and 13-pic6-signoff.rst. The sign-off
+review), 13-pic6-signoff.rst and 14-release.rst (release 1.1, with
+14-release-excerpt.txt). The sign-off
 output of runs 04, 05, 07, 08 and 10 is in the NN-signoff-excerpt.txt files
 and that of runs 09 and 11 in NN-release-excerpt.txt, the loop tables of runs
 04, 07, 08 and 10 in NN-loops.txt. Runs 08 and 10 also have the clock-tree
