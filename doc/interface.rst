@@ -339,7 +339,7 @@ writes, and so do writes to read-only registers.
    * - 0x001
      - CONFIG
      - RO
-     - 0x0000_0034 at four lanes
+     - 0x0000_0034 (pic), 0x0000_0036 (pic6)
      - [3:0] REPLICA_LANES, [7:4] correlator lanes (3)
    * - 0x002
      - WEIGHT
