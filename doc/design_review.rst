@@ -224,5 +224,6 @@ runs/).
      - None. Placement evens the bands out (0.527 and 0.538 in pic6, 0.507
        and 0.524 in pic), and pic6's global route has no overflow. A split by
        instance name would also move the released four-lane floorplan.
-     - place_bands.txt and the global route of run 12, and the detailed
-       route of run 12 with no DRC markers.
+     - place_bands.txt and the global route of run 12, the detailed route
+       of run 12 with no router markers, and sign-off's DRC with no markers
+       in run 13.
