@@ -76,3 +76,10 @@ load_ff = 20.0
 figure = "bench_block_interval"    # FIGURE block_interval from the workload run
 max = 4300
 
+
+# Outline of the six-lane derivative: 1,456.6 x 1,893.58 um at 54% starting
+# utilization, west edge 1.3 times the north edge
+
+[[goal]]
+figure = "die_area_um2"
+max = 2758200

@@ -73,8 +73,3 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held by the compute side while ack_level is high; the configuration side takes it only after its synchronized acknowledge"
-
-# Outline from the six-lane synthesis (doc/plan.rst): 1,456.6 x 1,893.58 um
-[[goal]]
-figure = "die_area_um2"
-max = 2758200
