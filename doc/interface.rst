@@ -350,7 +350,8 @@ writes, and so do writes to read-only registers.
      - STATUS
      - R/W1C
      - 0x0000_0004
-     - [0] RANGE, [1] SEQUENCE, [2] CODE_LOST, [3] KIND
+     - [0] RANGE, [1] SEQUENCE, [2] CODE_LOST, [3] KIND, [4] SATURATED
+       (pic6 ECO 1 only)
    * - 0x004
      - DROPPED
      - RO
@@ -412,10 +413,38 @@ to start.
    * - 3
      - KIND
      - A record of the reserved kind 3 was received
+   * - 4
+     - SATURATED
+     - pic6 ECO 1 only. The combiner clamped the weighted replica sum of a
+       cancelled sample at +511 or -512, in either channel.
 
 Writing 1 to a bit clears it, and writing 0 leaves it. The hardware never
 clears a bit itself, so the host clears CODE_LOST once it has reloaded both
-code memories.
+code memories. rst_n clears every bit but CODE_LOST, which it sets.
+
+SATURATED
+---------
+
+SATURATED was added to pic6 by its first functional ECO (configuration
+pic6_eco1, release 1.2). In pic, and in pic6 at release 1.1, bit 4 reads 0 and
+a write to it has no effect. A clamped sample was not fully cancelled, so the
+firmware can lower WEIGHT or take a lane out of the set when it sees the bit.
+With four lanes the weighted sum stays within -504 and +504, so pic never
+clamps.
+
+The bit is set at the clk edge at which the clamped sample's difference is
+registered. For sample k (0 to 3) of a raw word that is edge 3 + k of the
+raw-to-residual table in the plan, counted from the edge at which the raw
+buffer captures the word's read address. A STATUS read whose access starts in
+the clk domain after that edge returns 1. In the model, the bit is the OR over
+every cancelled sample of the clamp in either channel, from rst_n or the last
+clear on.
+
+Only samples that are cancelled count. Between blocks the combiner's pipeline
+holds the last sums it was given, and after an rst_n during which clk stopped
+it can still hold sums from before the reset. A clamp there sets nothing. The
+first sample that can set the bit after rst_n is sample 0 of the first block
+cancelled after it.
 
 Code memories
 -------------

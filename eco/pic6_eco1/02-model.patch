@@ -1,0 +1,197 @@
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -7,3 +7,17 @@
+ A folder that holds no other folder is a case, and ``--check`` compares every one of them, nested ones included, and also reports files and folders that the generator does not make.
+ The generator also fails when a case stops reaching what it was made for, for example the saturation of the weighted sum at both ends in ``l6/saturation``, or a record for every lane in each workload set.
+ ``python3 -m pytest model/test_model.py`` runs the model's self-checks, and ``python3 model/pic_model.py tests/cases/NAME --out DIR`` runs the model on the inputs of one case folder.
++
++In pic6 ECO 1 the model also gives STATUS.SATURATED, which is set when the saturation to 10 bits changes the weighted replica sum of a sample in either channel (``cancel_clamped``). Over a run the bit is the OR over every block and sample, since the model has no register clears. The generator writes it into ``params.hex`` after the ten words that the release's cases already hold:
++
++====== ==========================================================================
++Word   Contents
++====== ==========================================================================
++10     SATURATED at the end of the case (0 or 1)
++11     first block with a clamped sample
++12     first clamped sample of that block
++13     last clamped sample of that block
++14     blocks with a clamped sample, bit b for block b
++====== ==========================================================================
++
++Words 11 to 13 are 0xFFFFFFFF in a case that never clamps. Only ``l6/saturation`` clamps, and it does so in every sample of both blocks. Its six coherent lanes at amplitude 255 and weight 255 clamp wherever the table value of either channel reaches 86, and at every carrier index one of the two is at least 91. The generator fails if a four-lane case clamps, because four lanes reach at most 504.
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -18,6 +18,7 @@
+               "estimates.hex", "results.hex", "residuals.hex")
+ 
+ END_OF_SET = 0
++NONE = 0xFFFFFFFF
+ GPS_LENGTH = 1023
+ BEIDOU_LENGTH = 2046
+ GPS_RATE = 1 << 17          # 1.023 Mchip/s at 16.368 Msps, 0.0625 chip per sample
+@@ -706,6 +707,14 @@
+     if missing:
+         raise RuntimeError(f"case {case.name} does not exercise {', '.join(missing)}")
+ 
++    # Four lanes stay within 504, so a clamp there is a fault of the model or the case
++    if case.lanes == model.DEFAULT_LANES and result.saturated:
++        raise RuntimeError(f"case {case.name} clamps the weighted sum at four lanes")
++    clamped_blocks = result.clamped_blocks()
++    if clamped_blocks and max(clamped_blocks) >= 32:
++        raise RuntimeError(f"case {case.name}: block {max(clamped_blocks)} clamps, beyond the 32-bit block mask")
++    first_clamp = result.first_clamp() or (NONE, NONE, NONE)
++
+     addresses = sorted(code_memory)
+     params = [
+         case.weight,
+@@ -718,6 +727,9 @@
+         result.status.bits(),
+         len(addresses),
+         len(result.blocks),
++        int(result.saturated),
++        *first_clamp,
++        sum(1 << block for block in clamped_blocks),
+     ]
+     folder.mkdir(parents=True, exist_ok=True)
+     model.write_hex(folder / "params.hex", params, 8, HEADER)
+@@ -735,8 +747,9 @@
+         params, counts = write_case(case, root / case.name)
+         if verbose:
+             covered = ", ".join(f"{item} {counts[item]}" for item in case.expect)
++            clamp = f"  clamps from block {params[11]} sample {params[12]}" if params[10] else ""
+             print(f"{case.name:14} blocks {params[9]}  beats {params[2]:4}  results {params[3]:4}  "
+-                  f"code words {params[8]:3}  dropped {params[6]}  status {params[7]:#x}  ({covered})")
++                  f"code words {params[8]:3}  dropped {params[6]}  status {params[7]:#x}{clamp}  ({covered})")
+ 
+ 
+ def case_folders(root):
+--- a/model/pic_model.py
++++ b/model/pic_model.py
+@@ -280,6 +280,11 @@
+     return saturate(round_shift(total * weight, 16), -512, 511)
+ 
+ 
++def cancel_clamped(total, weight):
++    """True where the saturation to 10 bits changes the weighted sum (STATUS.SATURATED)."""
++    return not -512 <= round_shift(total * weight, 16) <= 511
++
++
+ # Canceller
+ 
+ def cancel_sample(raw, cancel):
+@@ -375,6 +380,7 @@
+     sum_q: list
+     cancel_i: list
+     cancel_q: list
++    clamped: list
+     residual_i: list
+     residual_q: list
+     residual_words: list
+@@ -392,19 +398,21 @@
+     sum_q = []
+     cancel_i = []
+     cancel_q = []
++    clamped = []
+     for n in range(BLOCK_SAMPLES):
+         total_i, total_q = replica_sum(replicas, n)
+         sum_i.append(total_i)
+         sum_q.append(total_q)
+         cancel_i.append(weighted_cancel(total_i, weight))
+         cancel_q.append(weighted_cancel(total_q, weight))
++        clamped.append(cancel_clamped(total_i, weight) or cancel_clamped(total_q, weight))
+ 
+     residual_i = [cancel_sample(raw, cancel) for raw, cancel in zip(raw_i, cancel_i)]
+     residual_q = [cancel_sample(raw, cancel) for raw, cancel in zip(raw_q, cancel_q)]
+     residual_words = pack_residuals(residual_i, residual_q)
+ 
+     result_beats = block_results(estimate_set, residual_i, residual_q, code_memory)
+-    return BlockResult(estimate_set, raw_i, raw_q, sum_i, sum_q, cancel_i, cancel_q,
++    return BlockResult(estimate_set, raw_i, raw_q, sum_i, sum_q, cancel_i, cancel_q, clamped,
+                        residual_i, residual_q, residual_words, result_beats)
+ 
+ 
+@@ -421,6 +429,22 @@
+     def result_beats(self):
+         return [beat for block in self.blocks for beat in block.result_beats]
+ 
++    @property
++    def saturated(self):
++        """STATUS.SATURATED at the end: a clamp of either channel in any cancelled sample."""
++        return any(any(block.clamped) for block in self.blocks)
++
++    def clamped_blocks(self):
++        return [number for number, block in enumerate(self.blocks) if any(block.clamped)]
++
++    def first_clamp(self):
++        """(block, first clamped sample, last clamped sample) of the first block that clamps, or None."""
++        for number, block in enumerate(self.blocks):
++            samples = [n for n, clamped in enumerate(block.clamped) if clamped]
++            if samples:
++                return number, samples[0], samples[-1]
++        return None
++
+ 
+ def run_model(code_memory, weight, sample_words, estimate_beats, lanes=DEFAULT_LANES):
+     """Run every block. code_memory maps a word address to its 64-bit word."""
+@@ -471,7 +495,8 @@
+                        read_hex(args.case / "estimates.hex"), lanes=params[5])
+ 
+     print(f"blocks {len(result.blocks)}, result beats {len(result.result_beats)}, "
+-          f"dropped {result.status.dropped}, status {result.status.bits():#x}")
++          f"dropped {result.status.dropped}, status {result.status.bits():#x}, "
++          f"saturated {int(result.saturated)}")
+     if args.out:
+         args.out.mkdir(parents=True, exist_ok=True)
+         header = "// written by model/pic_model.py"
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -127,9 +127,50 @@
+     assert (block.residual_i[:2], block.residual_q[:2]) == ([-128, 127], [-12, 12])
+     assert result.residual_words[0] == 0x0C7FF480
+     assert result.status.dropped == 2
++    assert result.saturated and result.first_clamp() == (0, 0, 1023)
+ 
+     # At four lanes the same records stay within 504
+     result = model.run_model(code_memory, 255, [0] * 256, beats + [0], lanes=4)
+     block = result.blocks[0]
+     assert (block.cancel_i[:2], block.cancel_q[:2]) == ([504, -504], [8, -8])
+     assert result.status.dropped == 4
++    assert not result.saturated
++
++
++def test_clamp_at_the_rounding_bounds():
++    # At weight 128, S x w + 2^15 reaches 512 x 2^16 at S = 261,888, and falls below -512 x 2^16
++    # at S = -262,401.
++    assert not model.cancel_clamped(261887, 128)
++    assert model.cancel_clamped(261888, 128)
++    assert not model.cancel_clamped(-262400, 128)
++    assert model.cancel_clamped(-262401, 128)
++    assert model.weighted_cancel(-262400, 128) == -512
++    assert not model.cancel_clamped(4 * 255 * 127, 255)
++    assert not model.cancel_clamped(-4 * 255 * 127, 255)
++
++
++def test_saturated_flag():
++    # Six coherent lanes at amplitude 180 and weight 255 clamp where the table value reaches 122.
++    # The carrier starts at index 32 and steps one index a sample, so Q (SIN[32 + n] = Q[32 + n])
++    # rises to 122 at sample 20 while I (Q[31 - n]) falls, and only Q clamps.
++    code_memory = {0: 0}
++    beats = []
++    for lane in range(6):
++        beats += estimate_record(model.KIND_STRONG, lane, 0, 64, 32 << 24, 1 << 24, 0, 0, amplitude=180)
++    quiet = []
++    for lane in range(6):
++        quiet += estimate_record(model.KIND_STRONG, lane, 0, 64, 32 << 24, 1 << 24, 0, 0, amplitude=100)
++    result = model.run_model(code_memory, 255, [0] * 768, quiet + [0] + beats + [0] + [0], lanes=6)
++    first, clamping, idle = result.blocks
++    assert not any(first.clamped) and not any(idle.clamped)
++    assert clamping.clamped.index(True) == 20
++    assert (clamping.sum_i[20], clamping.sum_q[20]) == (1080 * 35, 1080 * 122)
++    assert (clamping.cancel_i[20], clamping.cancel_q[20]) == (147, 511)
++    assert clamping.cancel_q[19] == 508 and not clamping.clamped[19]
++    assert result.saturated
++    assert result.clamped_blocks() == [1]
++    assert result.first_clamp()[:2] == (1, 20)
++
++    # The same records at four lanes stay below the clamp
++    result = model.run_model(code_memory, 255, [0] * 768, quiet + [0] + beats + [0] + [0], lanes=4)
++    assert not result.saturated and result.first_clamp() is None
