@@ -4,11 +4,14 @@
 # holds their hashes and is only rewritten when they differ.
 #
 # Two configurations of the one RTL: pic, with four replica lanes, builds
-# under build/, and pic6, with six, under build/pic6/. Stage targets take
-# CONFIG=pic6 (default pic). all, handoff, views, checks, signoff and release
-# run both unless CONFIG is given.
+# under build/, and pic6, with six, under build/pic6/. pic6_eco1 is pic6
+# release 1.1 with its first functional ECO: the patches in eco/pic6_eco1
+# applied to a copy of the sources, and a scripted change to pic6's routed
+# database, under build/pic6_eco1/. Stage targets take CONFIG=pic6 or
+# CONFIG=pic6_eco1 (default pic). all, handoff, views, checks, signoff and
+# release run every configuration unless CONFIG is given.
 
-CONFIGS := pic pic6
+CONFIGS := pic pic6 pic6_eco1
 BOTH_GOALS := all handoff views checks signoff release
 
 ifeq ($(CONFIG),)
@@ -30,20 +33,33 @@ BUILD := build
 else ifeq ($(CONFIG),pic6)
 LANES := 6
 BUILD := build/pic6
+else ifeq ($(CONFIG),pic6_eco1)
+LANES := 6
+BUILD := build/pic6_eco1
+ECO_DIR := eco/pic6_eco1
+START_CONFIG := pic6
+START_LAYOUT := build/pic6/layout
 else
-$(error CONFIG is pic or pic6, not $(CONFIG))
+$(error CONFIG is pic, pic6 or pic6_eco1, not $(CONFIG))
 endif
 
 include tools/tools.mk
 
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
-POWER_SOURCES := signoff/$(CONFIG)_power.toml
+# An ECO keeps its start's power grid and feed points
+POWER_SOURCES := signoff/$(or $(START_CONFIG),$(CONFIG))_power.toml
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 HANDOFF_DIR := $(BUILD)/handoff
 STAMPS := $(BUILD)/stamps
+ifeq ($(ECO_DIR),)
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr ' ' '\n' | grep -v -e '^[+-]' -e '^$$')
+else
+SOURCE := $(BUILD)/source
+RTL_LIST := $(SOURCE)/rtl/files.f
+RTL_FILES = $(STAMPS)/source
+endif
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
@@ -63,6 +79,26 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Patched sources of an ECO: a copy of the release's RTL, testbench, model
+# and cases with the ECO's patches applied in name order, its file list
+# pointing into the copy
+ifneq ($(ECO_DIR),)
+.PHONY: source
+source: $(RTL_LIST)
+SOURCE_FILES = $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
+
+$(STAMPS)/source: $(SOURCE_FILES) $(sort $(wildcard $(ECO_DIR)/*.patch)) FORCE
+	$(call stamp,)
+
+$(RTL_LIST): $(STAMPS)/source
+	@rm -rf $(SOURCE); mkdir -p $(SOURCE)
+	cp -r rtl tb model tests $(SOURCE)/
+	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
+	    echo "patch $$patch"; patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -i 's#^rtl/#$(SOURCE)/rtl/#' $(RTL_LIST)
+endif
+
 # Synthesis
 synth: $(SYNTH_DIR)/pic.v
 
@@ -81,6 +117,7 @@ define layout_stage
 	    $(call PNR_RUN,flow/$(1).tcl,$(LAYOUT_DIR)/$(1).log)
 endef
 
+ifeq ($(ECO_DIR),)
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -111,6 +148,37 @@ $(STAMPS)/eco: $(LAYOUT_DIR)/route.odb $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl F
 	$(call stamp,$(TOOL_VERSIONS))
 $(LAYOUT_DIR)/final.def: $(STAMPS)/eco
 	$(call layout_stage,eco,$(LAYOUT_DIR)/route.odb,1)
+
+else
+# The ECO starts from the start configuration's final database, which its own
+# make call keeps up to date. The floorplan's records and the pin file come
+# with it, since the ECO leaves both as they are.
+START_DATABASE := $(START_LAYOUT)/final.odb
+
+.PHONY: start eco-diff
+start:
+	$(MAKE) CONFIG=$(START_CONFIG) eco
+
+$(START_DATABASE): start ;
+
+# The netlist change: the start's synthesis against the ECO's
+eco-diff: $(SYNTH_DIR)/pic.v
+	$(MAKE) CONFIG=$(START_CONFIG) synth
+	python3 tools/eco_diff.py $(START_LAYOUT)/../synth $(SYNTH_DIR) $(BUILD)/diff
+
+eco: $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def ;
+
+$(STAMPS)/eco: $(START_DATABASE) $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/checks.tcl $(ECO_DIR)/layout.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(LAYOUT_DIR)/final.def: $(STAMPS)/eco
+	@mkdir -p $(LAYOUT_DIR)
+	cp $(START_LAYOUT)/floorplan.txt $(START_LAYOUT)/synchronizers.txt $(START_LAYOUT)/pic.pins $(LAYOUT_DIR)/
+	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_NETLIST=$(SYNTH_DIR)/pic.v \
+	PIC_SDC=$(SDC) PIC_STAGE_IN=$(START_DATABASE) PIC_TREE_BUILT=1 \
+	    $(call PNR_RUN,$(ECO_DIR)/layout.tcl,$(LAYOUT_DIR)/eco.log)
+endif
 
 # GDS: the routed DEF merged with the kit's cell and macro layouts
 gds: $(LAYOUT_DIR)/pic.gds
@@ -148,9 +216,19 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/place_picture.log 2>&1
 
 # Checks of the placed design
-check-floorplan: $(LAYOUT_DIR)/place.odb flow/check_floorplan.tcl
+# An ECO has no placement stage: its final database is checked, with the
+# chains as the ECO left them
+ifeq ($(ECO_DIR),)
+CHECKED_DATABASE := $(LAYOUT_DIR)/place.odb
+CHECKED_TREE := 0
+else
+CHECKED_DATABASE := $(LAYOUT_DIR)/final.odb
+CHECKED_TREE := 1
+endif
+
+check-floorplan: $(CHECKED_DATABASE) flow/check_floorplan.tcl
 	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_NETLIST=$(SYNTH_DIR)/pic.v PIC_SDC=$(SDC) \
-	PIC_STAGE_IN=$(LAYOUT_DIR)/place.odb PIC_TREE_BUILT=0 \
+	PIC_STAGE_IN=$(CHECKED_DATABASE) PIC_TREE_BUILT=$(CHECKED_TREE) \
 	    $(call PNR_RUN,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
 	@tail -3 $(LAYOUT_DIR)/check_floorplan.log
 
@@ -168,13 +246,25 @@ ci-flow: place check-floorplan equiv-place early $(LAYOUT_DIR)/place.png
 
 # Testbench on an open simulator at the configuration's lane count, and the
 # lanes run at six and eight replica lanes
+ifeq ($(ECO_DIR),)
 bench:
 	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) tb/run.sh $(RTL_LIST) $(BUILD)/bench
+else
+bench: $(RTL_LIST)
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(SOURCE)/tb/run.sh $(RTL_LIST) $(BUILD)/bench
+endif
 
+ifeq ($(ECO_DIR),)
 bench-lanes:
 	for lanes in 6 8; do \
 	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes tb/run.sh $(RTL_LIST) build/bench$$lanes +test=lanes || exit 1; \
 	done
+else
+bench-lanes: $(RTL_LIST)
+	for lanes in 6 8; do \
+	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes $(SOURCE)/tb/run.sh $(RTL_LIST) $(BUILD)/bench$$lanes +test=lanes || exit 1; \
+	done
+endif
 
 # Supply feed points for the IR-drop check, generated from the final DEF and
 # committed; sign-off stops if the committed file no longer matches the layout
@@ -189,13 +279,16 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 # Sign-off: the command on the final layout, then the project's own checks;
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
+# An ECO's own checks add the netlist change against its start
+OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff)
+
 signoff: gds handoff picture check-power-sources
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k check-floorplan checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(STAMPS) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(STAMPS) $(BUILD)/equiv $(SOURCE) $(BUILD)/diff
 
 endif

@@ -8,11 +8,14 @@ module reset_x_tb;
   localparam real RESET_MIN_NS = 120.0;
   localparam real RESET_START_NS = 103.3;
   localparam int CYCLES_AFTER = 50;
+  localparam logic [11:0] ADDR_STATUS = 12'h003;
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0004;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
   wire smp_ready;
   wire est_ready;
   wire [53:0] acc_data;
@@ -39,9 +42,9 @@ module reset_x_tb;
     .acc_data(acc_data),
     .acc_valid(acc_valid),
     .acc_ready(1'b1),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_we(1'b0),
-    .reg_addr(12'd0),
+    .reg_addr(ADDR_STATUS),
     .reg_wdata(32'd0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -95,9 +98,28 @@ module reset_x_tb;
     repeat (CYCLES_AFTER) @(posedge cfg_clk);
     @(negedge cfg_clk);
     watching = 1'b0;
+
+    // STATUS read after reset: every bit known, CODE_LOST alone set
+    reg_req = 1'b1;
+    fork
+      wait (reg_ack === 1'b1);
+      repeat (200) @(posedge cfg_clk);
+    join_any
+    disable fork;
+    if (reg_ack !== 1'b1) begin
+      $display("reset_x: FAIL the STATUS read after reset was not acknowledged");
+      $finish;
+    end
+    @(negedge cfg_clk);
+    if (reg_rdata !== STATUS_AFTER_RESET) begin
+      $display("reset_x: FAIL STATUS read 0x%08h after reset, not 0x%08h", reg_rdata, STATUS_AFTER_RESET);
+      $finish;
+    end
+    reg_req = 1'b0;
+
     if (unknown == 0) begin
-      $display("reset_x: PASS control outputs known at all %0d samples from %0.1f ns of reset to %0d cycles after release",
-               samples, RESET_MIN_NS, CYCLES_AFTER);
+      $display("reset_x: PASS control outputs known at all %0d samples from %0.1f ns of reset to %0d cycles after release, STATUS 0x%08h",
+               samples, RESET_MIN_NS, CYCLES_AFTER, STATUS_AFTER_RESET);
     end else begin
       string which;
       which = "";

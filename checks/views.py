@@ -1814,7 +1814,7 @@ def arguments(argv=None):
     for key, name in FILES.items():
         parser.add_argument(f"--{key.replace('_', '-')}", dest=key, help=f"path of {name} (default DIR/{name})")
     parser.add_argument("--config", required=True,
-                        help="sign-off configuration (pic or pic6), whose rows of the sign-off figures apply")
+                        help="sign-off configuration (pic, pic6 or pic6_eco1), whose rows of the sign-off figures apply")
     parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
     parser.add_argument("--only", help="comma-separated items to run")
     options = parser.parse_args(argv)
