@@ -39,8 +39,9 @@ check-clock-tree:
 
 # Hand-off views read together, and the same check on damaged copies of them.
 # A view kept elsewhere takes its own option, such as --def FILE. The port
-# budgets are held to the configuration's row of runs/signoff.csv.
-CHECK_VIEWS_OPTIONS ?=
+# budgets are held to the configuration's row of runs/signoff.csv. An ECO's
+# views must also keep its start's abstract.
+CHECK_VIEWS_OPTIONS ?= $(if $(START_LAYOUT),--start $(dir $(START_LAYOUT))handoff)
 
 check-views:
 	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)

@@ -104,6 +104,24 @@ class DamagedViews(unittest.TestCase):
         failed = [name for name, (verdict, _) in items.items() if verdict == "FAIL"]
         self.assertTrue(code == 0 and not failed and "views: PASS" in output, output)
 
+    def test_start_abstract_moved(self):
+        # The views against a start that is their own copy with one LEF pin moved
+        text = self.read_original("lef")
+        damaged, count = re.subn(r"(?ms)(^\s*PIN est_valid\n.*?RECT\s+)(-?[\d.]+)", lambda match: match.group(1) + f"{float(match.group(2)) + 1.0:.3f}", text, count=1)
+        self.assertEqual(count, 1)
+        start = linked_copy(self.paths)
+        try:
+            arguments = original_arguments(self.options, self.paths) + ["--start", start]
+            code, items, output = run_check(arguments, only="abstract-unchanged")
+            self.assertEqual(items.get("abstract-unchanged", ("missing",))[0], "PASS", output)
+            replace_file(start, "pic.lef", damaged)
+            code, items, output = run_check(arguments, only="abstract-unchanged")
+        finally:
+            shutil.rmtree(start)
+        self.assertNotEqual(code, 0, output)
+        self.assertEqual(items.get("abstract-unchanged", ("missing",))[0], "FAIL", output)
+        self.assertIn("pic.lef differs", items["abstract-unchanged"][1], output)
+
     def test_pin_dropped_from_lef(self):
         text = self.read_original("lef")
         damaged, count = re.subn(r"(?ms)^\s*PIN est_valid\n.*?^\s*END est_valid\n", "", text)

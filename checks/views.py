@@ -1120,10 +1120,11 @@ def read_spef(path):
 # Views, read once each
 
 class Views:
-    def __init__(self, paths, signoff_csv, config):
+    def __init__(self, paths, signoff_csv, config, start=None):
         self.paths = paths
         self.signoff_csv = signoff_csv
         self.config = config
+        self.start = start
         self.cache = {}
 
     def get(self, key, reader):
@@ -1790,6 +1791,31 @@ def item_spef_corner(views):
     return True, f"total capacitance {slow:.3f} pF at the slow corner above {fast:.3f} pF at the fast"
 
 
+# An ECO keeps its start's abstract: the LEF and pin-order file equal the
+# start's byte for byte, and so do the DEF's outline and pins
+def item_abstract_unchanged(views):
+    problems = []
+    for key in ("lef", "pins"):
+        start_path = os.path.join(views.start, FILES[key])
+        try:
+            with open(views.paths[key], "rb") as ours, open(start_path, "rb") as theirs:
+                if ours.read() != theirs.read():
+                    problems.append(f"{FILES[key]} differs from {start_path}")
+        except OSError as error:
+            raise ViewError(f"cannot compare {FILES[key]}: {error}")
+    ours = views.def_()
+    theirs = read_def(os.path.join(views.start, FILES["def"]))
+    if ours["die"] != theirs["die"]:
+        problems.append(f"the DEF's DIEAREA {ours['die']} differs from the start's {theirs['die']}")
+    moved = sorted(name for name in set(ours["pins"]) | set(theirs["pins"])
+                   if ours["pins"].get(name) != theirs["pins"].get(name))
+    if moved:
+        problems.append(f"the DEF's pins {short(moved)} differ from the start's")
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"LEF, pin-order file, outline and {len(ours['pins'])} DEF pins equal those of {views.start}"
+
+
 ITEMS = [
     ("lef-macro", item_lef_macro),
     ("pin-names", item_pin_names),
@@ -1817,6 +1843,7 @@ def arguments(argv=None):
                         help="sign-off configuration (pic, pic6 or pic6_eco1), whose rows of the sign-off figures apply")
     parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
     parser.add_argument("--only", help="comma-separated items to run")
+    parser.add_argument("--start", help="views of an ECO's start configuration, whose abstract must be kept")
     options = parser.parse_args(argv)
     paths = {key: getattr(options, key) or os.path.join(options.dir, name) for key, name in FILES.items()}
     return options, paths
@@ -1824,15 +1851,16 @@ def arguments(argv=None):
 
 def main(argv=None):
     options, paths = arguments(argv)
-    views = Views(paths, options.signoff_csv, options.config)
-    selected = ITEMS
+    views = Views(paths, options.signoff_csv, options.config, options.start)
+    items = ITEMS + ([("abstract-unchanged", item_abstract_unchanged)] if options.start else [])
+    selected = items
     if options.only:
         wanted = options.only.split(",")
-        unknown = [name for name in wanted if name not in dict(ITEMS)]
+        unknown = [name for name in wanted if name not in dict(items)]
         if unknown:
             print(f"{CHECK}: FAIL unknown items {', '.join(unknown)}")
             return 1
-        selected = [(name, function) for name, function in ITEMS if name in wanted]
+        selected = [(name, function) for name, function in items if name in wanted]
     start = time.monotonic()
     failed = []
     for name, function in selected:
