@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -7,3 +7,17 @@
+@@ -7,3 +7,27 @@
  A folder that holds no other folder is a case, and ``--check`` compares every one of them, nested ones included, and also reports files and folders that the generator does not make.
  The generator also fails when a case stops reaching what it was made for, for example the saturation of the weighted sum at both ends in ``l6/saturation``, or a record for every lane in each workload set.
  ``python3 -m pytest model/test_model.py`` runs the model's self-checks, and ``python3 model/pic_model.py tests/cases/NAME --out DIR`` runs the model on the inputs of one case folder.
@@ -17,7 +17,17 @@
 +14     blocks with a clamped sample, bit b for block b
 +====== ==========================================================================
 +
-+Words 11 to 13 are 0xFFFFFFFF in a case that never clamps. Only ``l6/saturation`` clamps, and it does so in every sample of both blocks. Its six coherent lanes at amplitude 255 and weight 255 clamp wherever the table value of either channel reaches 86, and at every carrier index one of the two is at least 91. The generator fails if a four-lane case clamps, because four lanes reach at most 504.
++Words 11 to 13 are 0xFFFFFFFF in a case that never clamps. Three cases clamp, all at six lanes and weight 255:
++
++========================= ====== ==================================== ===================================
++Case                      Blocks Clamped samples                      Channel and end
++========================= ====== ==================================== ===================================
++``l6/saturation``         2      every sample of both blocks          both channels, both ends
++``l6/saturation_i_high``  1      448, the first at sample 29          I at +511 only
++``l6/saturation_q_low``   1      464, the first at sample 0           Q at -512 only
++========================= ====== ==================================== ===================================
++
++In ``l6/saturation`` the six coherent lanes at amplitude 255 clamp wherever the table value of either channel reaches 86, and at every carrier index one of the two is at least 91. The other two cases exist to catch a flag that misses one channel or one end. They are made for six lanes only, by ``one_clamp_case``. The carrier holds one index (0, where cosine is 127 and sine 2, or 192, where they are 2 and -127), so one channel carries up to 6 x 255 x 127 and the other 6 x 255 x 2. Lanes 0 to 4 read a code of zero chips and lane 5 a random code, so the weighted sum is 756 where lane 5's chip is 0 and 504 where it is 1, and only those samples clamp. The generator fails if such a case clamps in any other channel or at any other end (``clamp_i_high``, ``clamp_i_low``, ``clamp_q_high`` and ``clamp_q_low``), and it fails if a four-lane case clamps, because four lanes reach at most 504.
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -18,6 +18,7 @@
@@ -28,10 +38,98 @@
  GPS_LENGTH = 1023
  BEIDOU_LENGTH = 2046
  GPS_RATE = 1 << 17          # 1.023 Mchip/s at 16.368 Msps, 0.0625 chip per sample
-@@ -706,6 +707,14 @@
+@@ -177,6 +178,7 @@
+     estimates: list = field(default_factory=list)
+     lanes: int = model.DEFAULT_LANES
+     expect: tuple = ()
++    only_clamps: tuple = ()
+ 
+ 
+ def workload_case(lanes=model.DEFAULT_LANES):
+@@ -389,6 +391,39 @@
+     return case
+ 
+ 
++def one_clamp_case(name, seed, carrier_index, clamp):
++    """Six lanes on a fixed carrier angle at weight 255, so that one channel clamps at one end only.
++
++    At carrier index 0 the lanes add 127 x 255 on I and 2 x 255 on Q, and at index 192 the same
++    on Q with the opposite sign. Lanes 0 to 4 read a code of zero chips and lane 5 a random code,
++    so the sum is six lane products (756 after the weight) where lane 5's chip is 0, and four
++    (504, no clamp) where it is 1."""
++    lanes = 6
++    rng = random.Random(seed)
++    code_memory = full_code_memory(rng, (0,))
++    for word in range(model.SLOT_WORDS):
++        code_memory[CONSTANT_SLOT * model.SLOT_WORDS + word] = 0
++    case = Case(case_name(name, lanes), 0xFF, code_memory, lanes=lanes, expect=(clamp,),
++                only_clamps=(clamp,))
++    carrier_phase = carrier_index << 24 | rng.getrandbits(24)
++    strong = [Satellite(model.KIND_STRONG, lane, CONSTANT_SLOT, GPS_LENGTH, carrier_phase, 0,
++                        chip_phase(rng.randrange(GPS_LENGTH)), GPS_RATE, 255) for lane in range(lanes - 1)]
++    strong.append(Satellite(model.KIND_STRONG, lanes - 1, 0, GPS_LENGTH, carrier_phase, 0,
++                            chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21)), GPS_RATE, 255))
++    weak = [Satellite(model.KIND_WEAK, channel, 0, GPS_LENGTH, rng.getrandbits(32),
++                      IF_FREQ + rng.randint(-1_000_000, 1_000_000),
++                      chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21)), GPS_RATE)
++            for channel in range(3)]
++    case.samples += random_raw(rng)
++    case.estimates += set_beats(strong + weak)
++    return case
++
++
++def one_clamp_cases():
++    return [one_clamp_case("saturation_i_high", 1012, 0, "clamp_i_high"),
++            one_clamp_case("saturation_q_low", 1013, 192, "clamp_q_low")]
++
++
+ def empty_case(lanes=model.DEFAULT_LANES):
+     rng = random.Random(1006)
+     code_memory = full_code_memory(rng, range(2))
+@@ -571,7 +606,7 @@
+     ] + rounding_cases() + [
+         empty_case(),
+         random_case(),
+-    ] + lane_count_cases(6)
++    ] + lane_count_cases(6) + one_clamp_cases()
+ 
+ 
+ # Coverage of each case's purpose
+@@ -693,6 +728,20 @@
+     return {"cancel_saturated": high + low, "cancel_saturated_high": high, "cancel_saturated_low": low}
+ 
+ 
++def clamp_ends(result, weight):
++    """Clamped samples by channel and end (clamp_i_high, clamp_i_low, clamp_q_high, clamp_q_low)."""
++    counts = {f"clamp_{path}_{end}": 0 for path in "iq" for end in ("high", "low")}
++    for block in result.blocks:
++        for path, sums in (("i", block.sum_i), ("q", block.sum_q)):
++            for total in sums:
++                cancel = model.round_shift(total * weight, 16)
++                if cancel > 511:
++                    counts[f"clamp_{path}_high"] += 1
++                elif cancel < -512:
++                    counts[f"clamp_{path}_low"] += 1
++    return counts
++
++
+ # Writing and checking
+ 
+ def write_case(case, folder):
+@@ -702,9 +751,23 @@
+     counts = coverage(result, case.lanes)
+     counts.update(cancel_saturations(result, case.weight))
+     counts.update(rounding_counts(result, case.weight))
++    ends = clamp_ends(result, case.weight)
++    counts.update(ends)
+     missing = [item for item in case.expect if not counts[item]]
      if missing:
          raise RuntimeError(f"case {case.name} does not exercise {', '.join(missing)}")
- 
++    if case.only_clamps:
++        other = [item for item, count in ends.items() if count and item not in case.only_clamps]
++        if other:
++            raise RuntimeError(f"case {case.name} also clamps as {', '.join(other)}")
++
 +    # Four lanes stay within 504, so a clamp there is a fault of the model or the case
 +    if case.lanes == model.DEFAULT_LANES and result.saturated:
 +        raise RuntimeError(f"case {case.name} clamps the weighted sum at four lanes")
@@ -39,11 +137,10 @@
 +    if clamped_blocks and max(clamped_blocks) >= 32:
 +        raise RuntimeError(f"case {case.name}: block {max(clamped_blocks)} clamps, beyond the 32-bit block mask")
 +    first_clamp = result.first_clamp() or (NONE, NONE, NONE)
-+
+ 
      addresses = sorted(code_memory)
      params = [
-         case.weight,
-@@ -718,6 +727,9 @@
+@@ -718,6 +781,9 @@
          result.status.bits(),
          len(addresses),
          len(result.blocks),
@@ -53,7 +150,7 @@
      ]
      folder.mkdir(parents=True, exist_ok=True)
      model.write_hex(folder / "params.hex", params, 8, HEADER)
-@@ -735,8 +747,9 @@
+@@ -735,8 +801,9 @@
          params, counts = write_case(case, root / case.name)
          if verbose:
              covered = ", ".join(f"{item} {counts[item]}" for item in case.expect)
@@ -144,7 +241,7 @@
          header = "// written by model/pic_model.py"
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -127,9 +127,50 @@
+@@ -127,9 +127,64 @@
      assert (block.residual_i[:2], block.residual_q[:2]) == ([-128, 127], [-12, 12])
      assert result.residual_words[0] == 0x0C7FF480
      assert result.status.dropped == 2
@@ -195,3 +292,17 @@
 +    # The same records at four lanes stay below the clamp
 +    result = model.run_model(code_memory, 255, [0] * 768, quiet + [0] + beats + [0] + [0], lanes=4)
 +    assert not result.saturated and result.first_clamp() is None
++
++
++def test_one_channel_clamps():
++    # Six lanes at amplitude 255 on a fixed carrier index: at 0 only I clamps, high, and at 192
++    # only Q, low. Either alone sets the flag.
++    code_memory = {0: 0}
++    for index, cancel_i, cancel_q in ((0, 511, 12), (192, 12, -512)):
++        beats = []
++        for lane in range(6):
++            beats += estimate_record(model.KIND_STRONG, lane, 0, 64, index << 24, 0, 0, 0, amplitude=255)
++        result = model.run_model(code_memory, 255, [0] * 256, beats + [0], lanes=6)
++        block = result.blocks[0]
++        assert set(block.cancel_i) == {cancel_i} and set(block.cancel_q) == {cancel_q}
++        assert result.saturated and result.first_clamp() == (0, 0, 1023)
