@@ -120,7 +120,7 @@ class DamagedViews(unittest.TestCase):
             shutil.rmtree(start)
         self.assertNotEqual(code, 0, output)
         self.assertEqual(items.get("abstract-unchanged", ("missing",))[0], "FAIL", output)
-        self.assertIn("pic.lef differs", items["abstract-unchanged"][1], output)
+        self.assertIn("the LEF's pins est_valid differ", items["abstract-unchanged"][1], output)
 
     def test_pin_dropped_from_lef(self):
         text = self.read_original("lef")

@@ -1791,29 +1791,45 @@ def item_spef_corner(views):
     return True, f"total capacitance {slow:.3f} pF at the slow corner above {fast:.3f} pF at the fast"
 
 
-# An ECO keeps its start's abstract: the LEF and pin-order file equal the
-# start's byte for byte, and so do the DEF's outline and pins
+# An ECO keeps its start's abstract: the LEF's class, size and pins, the
+# pin-order file and the DEF's outline and pins equal the start's. The LEF's
+# obstructions follow the wiring inside, so only their count is given.
 def item_abstract_unchanged(views):
     problems = []
-    for key in ("lef", "pins"):
-        start_path = os.path.join(views.start, FILES[key])
-        try:
-            with open(views.paths[key], "rb") as ours, open(start_path, "rb") as theirs:
-                if ours.read() != theirs.read():
-                    problems.append(f"{FILES[key]} differs from {start_path}")
-        except OSError as error:
-            raise ViewError(f"cannot compare {FILES[key]}: {error}")
-    ours = views.def_()
-    theirs = read_def(os.path.join(views.start, FILES["def"]))
-    if ours["die"] != theirs["die"]:
-        problems.append(f"the DEF's DIEAREA {ours['die']} differs from the start's {theirs['die']}")
+    ours = views.lef()
+    try:
+        theirs = read_lef(os.path.join(views.start, FILES["lef"]))[DESIGN]
+    except KeyError:
+        raise ViewError(f"the start's LEF holds no macro {DESIGN}")
+    for field in ("class", "size", "origin"):
+        if ours[field] != theirs[field]:
+            problems.append(f"the LEF's {field.upper()} {ours[field]} differs from the start's {theirs[field]}")
+    def pin_view(pins, name):
+        pin = pins.get(name)
+        return None if pin is None else {key: value for key, value in pin.items() if key != "line"}
     moved = sorted(name for name in set(ours["pins"]) | set(theirs["pins"])
-                   if ours["pins"].get(name) != theirs["pins"].get(name))
+                   if pin_view(ours["pins"], name) != pin_view(theirs["pins"], name))
+    if moved:
+        problems.append(f"the LEF's pins {short(moved)} differ from the start's")
+    start_pins = os.path.join(views.start, FILES["pins"])
+    try:
+        with open(views.paths["pins"], "rb") as own, open(start_pins, "rb") as start:
+            if own.read() != start.read():
+                problems.append(f"{FILES['pins']} differs from {start_pins}")
+    except OSError as error:
+        raise ViewError(f"cannot compare {FILES['pins']}: {error}")
+    die = views.def_()
+    start_die = read_def(os.path.join(views.start, FILES["def"]))
+    if die["die"] != start_die["die"]:
+        problems.append(f"the DEF's DIEAREA {die['die']} differs from the start's {start_die['die']}")
+    moved = sorted(name for name in set(die["pins"]) | set(start_die["pins"])
+                   if die["pins"].get(name) != start_die["pins"].get(name))
     if moved:
         problems.append(f"the DEF's pins {short(moved)} differ from the start's")
     if problems:
         return False, "; ".join(problems)
-    return True, f"LEF, pin-order file, outline and {len(ours['pins'])} DEF pins equal those of {views.start}"
+    return True, (f"LEF class, size and {len(ours['pins'])} pins, pin-order file, outline and {len(die['pins'])} DEF "
+                  f"pins equal those of {views.start}; obstructions not compared")
 
 
 ITEMS = [
