@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -7,3 +7,27 @@
+@@ -7,3 +7,32 @@
  A folder that holds no other folder is a case, and ``--check`` compares every one of them, nested ones included, and also reports files and folders that the generator does not make.
  The generator also fails when a case stops reaching what it was made for, for example the saturation of the weighted sum at both ends in ``l6/saturation``, or a record for every lane in each workload set.
  ``python3 -m pytest model/test_model.py`` runs the model's self-checks, and ``python3 model/pic_model.py tests/cases/NAME --out DIR`` runs the model on the inputs of one case folder.
@@ -17,7 +17,7 @@
 +14     blocks with a clamped sample, bit b for block b
 +====== ==========================================================================
 +
-+Words 11 to 13 are 0xFFFFFFFF in a case that never clamps. Three cases clamp, all at six lanes and weight 255:
++Words 11 to 13 are 0xFFFFFFFF in a case that never clamps. Five cases clamp, all at six lanes and weight 255:
 +
 +========================= ====== ==================================== ===================================
 +Case                      Blocks Clamped samples                      Channel and end
@@ -25,9 +25,14 @@
 +``l6/saturation``         2      every sample of both blocks          both channels, both ends
 +``l6/saturation_i_high``  1      448, the first at sample 29          I at +511 only
 +``l6/saturation_q_low``   1      464, the first at sample 0           Q at -512 only
++``l6/saturation_i_low``   1      494, the first at sample 34          I at -512 only
++``l6/saturation_q_high``  1      560, the first at sample 0           Q at +511 only, by the rounding
 +========================= ====== ==================================== ===================================
 +
-+In ``l6/saturation`` the six coherent lanes at amplitude 255 clamp wherever the table value of either channel reaches 86, and at every carrier index one of the two is at least 91. The other two cases exist to catch a flag that misses one channel or one end. They are made for six lanes only, by ``one_clamp_case``. The carrier holds one index (0, where cosine is 127 and sine 2, or 192, where they are 2 and -127), so one channel carries up to 6 x 255 x 127 and the other 6 x 255 x 2. Lanes 0 to 4 read a code of zero chips and lane 5 a random code, so the weighted sum is 756 where lane 5's chip is 0 and 504 where it is 1, and only those samples clamp. The generator fails if such a case clamps in any other channel or at any other end (``clamp_i_high``, ``clamp_i_low``, ``clamp_q_high`` and ``clamp_q_low``), and it fails if a four-lane case clamps, because four lanes reach at most 504.
++In ``l6/saturation`` the six coherent lanes at amplitude 255 clamp wherever the table value of either channel reaches 86, and at every carrier index one of the two is at least 91. The other two cases exist to catch a flag that misses one channel or one end. They are made for six lanes only, by ``one_clamp_case``. The carrier holds one index (0, where cosine is 127 and sine 2, or 192, where they are 2 and -127), so one channel carries up to 6 x 255 x 127 and the other 6 x 255 x 2. Lanes 0 to 4 read a code of zero chips and lane 5 a random code, so the weighted sum is 756 where lane 5's chip is 0 and 504 where it is 1, and only those samples clamp. The generator fails if such a case clamps in any other channel or at any other end (``clamp_i_high``, ``clamp_i_low``, ``clamp_q_high`` and ``clamp_q_low``), and it fails if a four-lane case clamps, because four lanes reach at most 504. ``l6/saturation_i_low`` is made the same way at index 128.
++
++Two more cases test the flag against the rounding half at the clamp edges. They are made by ``edge_case``, which puts the six lanes in two groups of fixed carrier index. The steady group reads the code of zero chips, and the lanes of the flipping group all read one random code at one code phase, so they change sign together. In ``l6/saturation_q_high`` all six lanes sit at index 64 (sine 127), five at amplitude 200 and one flipping at 36. Q is then 1036 x 127 x 255 / 65536 = 511.95 or 476.4, so every clamp comes from the half LSB that the rounding adds (counted as ``round_clamp_high``, and the generator fails if any clamp lies beyond it). In ``l6/saturation_kept`` three steady lanes at index 93 (amplitude 241) and three flipping lanes at index 157 (amplitude 249) give I = -512.43 and Q = 23.1 on one chip value, and I = 40.1 and Q = 511.40 on the other. Both round to within range, so the case must not clamp (``round_kept_low`` and ``round_kept_high``). A flag taken before the rounding misses every clamp of the first case and sets in the second.
++
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -18,6 +18,7 @@
@@ -38,15 +43,16 @@
  GPS_LENGTH = 1023
  BEIDOU_LENGTH = 2046
  GPS_RATE = 1 << 17          # 1.023 Mchip/s at 16.368 Msps, 0.0625 chip per sample
-@@ -177,6 +178,7 @@
+@@ -177,6 +178,8 @@
      estimates: list = field(default_factory=list)
      lanes: int = model.DEFAULT_LANES
      expect: tuple = ()
 +    only_clamps: tuple = ()
++    no_clamp: bool = False
  
  
  def workload_case(lanes=model.DEFAULT_LANES):
-@@ -389,6 +391,39 @@
+@@ -389,6 +392,78 @@
      return case
  
  
@@ -83,19 +89,58 @@
 +            one_clamp_case("saturation_q_low", 1013, 192, "clamp_q_low")]
 +
 +
++def edge_case(name, seed, steady, flipping, **checks):
++    """Six lanes at weight 255 in two groups of fixed carrier angle, each given as (index, amplitudes).
++
++    The steady group reads a code of zero chips. The flipping group reads one random code at one
++    code phase, so all of its lanes change sign together and every sample takes one of two sums."""
++    lanes = 6
++    rng = random.Random(seed)
++    code_memory = full_code_memory(rng, (0,))
++    for word in range(model.SLOT_WORDS):
++        code_memory[CONSTANT_SLOT * model.SLOT_WORDS + word] = 0
++    case = Case(case_name(name, lanes), 0xFF, code_memory, lanes=lanes, **checks)
++    flipping_phase = chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21))
++    strong = []
++    for (index, amplitudes), slot in ((steady, CONSTANT_SLOT), (flipping, 0)):
++        for amplitude in amplitudes:
++            code_phase = chip_phase(rng.randrange(GPS_LENGTH)) if slot == CONSTANT_SLOT else flipping_phase
++            strong.append(Satellite(model.KIND_STRONG, len(strong), slot, GPS_LENGTH,
++                                    index << 24 | rng.getrandbits(24), 0, code_phase, GPS_RATE, amplitude))
++    weak = [Satellite(model.KIND_WEAK, channel, 0, GPS_LENGTH, rng.getrandbits(32),
++                      IF_FREQ + rng.randint(-1_000_000, 1_000_000),
++                      chip_phase(rng.randrange(GPS_LENGTH), rng.getrandbits(21)), GPS_RATE)
++            for channel in range(3)]
++    case.samples += random_raw(rng)
++    case.estimates += set_beats(strong + weak)
++    return case
++
++
++def edge_cases():
++    # Q sums of 1036 x 127 (511.95 after the weight) clamp only through the rounding half
++    q_high = edge_case("saturation_q_high", 1014, (64, [200] * 5), (64, [36]),
++                       expect=("clamp_q_high", "round_clamp_high"), only_clamps=("clamp_q_high",))
++    i_low = one_clamp_case("saturation_i_low", 1015, 128, "clamp_i_low")
++
++    # I at -512.43 and Q at +511.40 on alternate chips, both kept by the rounding
++    kept = edge_case("saturation_kept", 1016, (93, [241] * 3), (157, [249] * 3),
++                     expect=("round_kept_high", "round_kept_low"), no_clamp=True)
++    return [q_high, i_low, kept]
++
++
  def empty_case(lanes=model.DEFAULT_LANES):
      rng = random.Random(1006)
      code_memory = full_code_memory(rng, range(2))
-@@ -571,7 +606,7 @@
+@@ -571,7 +646,7 @@
      ] + rounding_cases() + [
          empty_case(),
          random_case(),
 -    ] + lane_count_cases(6)
-+    ] + lane_count_cases(6) + one_clamp_cases()
++    ] + lane_count_cases(6) + one_clamp_cases() + edge_cases()
  
  
  # Coverage of each case's purpose
-@@ -693,6 +728,20 @@
+@@ -693,6 +768,36 @@
      return {"cancel_saturated": high + low, "cancel_saturated_high": high, "cancel_saturated_low": low}
  
  
@@ -113,15 +158,32 @@
 +    return counts
 +
 +
++def rounding_edges(result, weight):
++    """Weighted sums within half an LSB of either clamp, on the side that the rounding decides."""
++    counts = dict.fromkeys(("round_clamp_high", "round_kept_high", "round_kept_low"), 0)
++    half = 1 << 15
++    for block in result.blocks:
++        for total in block.sum_i + block.sum_q:
++            scaled = total * weight
++            if 1023 * half <= scaled < 1024 * half:
++                counts["round_clamp_high"] += 1
++            elif 1022 * half <= scaled < 1023 * half:
++                counts["round_kept_high"] += 1
++            elif -1025 * half <= scaled < -1024 * half:
++                counts["round_kept_low"] += 1
++    return counts
++
++
  # Writing and checking
  
  def write_case(case, folder):
-@@ -702,9 +751,23 @@
+@@ -702,9 +807,28 @@
      counts = coverage(result, case.lanes)
      counts.update(cancel_saturations(result, case.weight))
      counts.update(rounding_counts(result, case.weight))
 +    ends = clamp_ends(result, case.weight)
 +    counts.update(ends)
++    counts.update(rounding_edges(result, case.weight))
      missing = [item for item in case.expect if not counts[item]]
      if missing:
          raise RuntimeError(f"case {case.name} does not exercise {', '.join(missing)}")
@@ -129,6 +191,10 @@
 +        other = [item for item, count in ends.items() if count and item not in case.only_clamps]
 +        if other:
 +            raise RuntimeError(f"case {case.name} also clamps as {', '.join(other)}")
++    if "round_clamp_high" in case.expect and sum(ends.values()) != counts["round_clamp_high"]:
++        raise RuntimeError(f"case {case.name} clamps beyond the rounding half")
++    if case.no_clamp and result.saturated:
++        raise RuntimeError(f"case {case.name} clamps the weighted sum")
 +
 +    # Four lanes stay within 504, so a clamp there is a fault of the model or the case
 +    if case.lanes == model.DEFAULT_LANES and result.saturated:
@@ -140,7 +206,7 @@
  
      addresses = sorted(code_memory)
      params = [
-@@ -718,6 +781,9 @@
+@@ -718,6 +842,9 @@
          result.status.bits(),
          len(addresses),
          len(result.blocks),
@@ -150,7 +216,7 @@
      ]
      folder.mkdir(parents=True, exist_ok=True)
      model.write_hex(folder / "params.hex", params, 8, HEADER)
-@@ -735,8 +801,9 @@
+@@ -735,8 +862,9 @@
          params, counts = write_case(case, root / case.name)
          if verbose:
              covered = ", ".join(f"{item} {counts[item]}" for item in case.expect)
@@ -241,7 +307,7 @@
          header = "// written by model/pic_model.py"
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -127,9 +127,64 @@
+@@ -127,9 +127,83 @@
      assert (block.residual_i[:2], block.residual_q[:2]) == ([-128, 127], [-12, 12])
      assert result.residual_words[0] == 0x0C7FF480
      assert result.status.dropped == 2
@@ -306,3 +372,22 @@
 +        block = result.blocks[0]
 +        assert set(block.cancel_i) == {cancel_i} and set(block.cancel_q) == {cancel_q}
 +        assert result.saturated and result.first_clamp() == (0, 0, 1023)
++
++
++def test_clamp_flag_at_rounding_edges():
++    # One product LSB either side of every point where the rounding or the clamp changes the result.
++    # The flag must be set exactly where saturation changes the rounded value.
++    half = 1 << 15
++    for edge in (1023 * half, 1022 * half, 1024 * half, -1025 * half, -1024 * half, -1026 * half):
++        for scaled in (edge - 1, edge, edge + 1):
++            rounded = model.round_shift(scaled, 16)
++            assert model.cancel_clamped(scaled, 1) == (model.weighted_cancel(scaled, 1) != rounded)
++    assert not model.cancel_clamped(1023 * half - 1, 1) and model.cancel_clamped(1023 * half, 1)
++    assert model.weighted_cancel(1023 * half, 1) == 511
++    assert not model.cancel_clamped(-1025 * half, 1) and model.cancel_clamped(-1025 * half - 1, 1)
++    assert model.weighted_cancel(-1025 * half - 1, 1) == -512
++
++    # The same edges one LSB of the lane sum apart at weight 128 (511.5 is 261888 x 128 and -512.5 is -262400 x 128)
++    assert not model.cancel_clamped(261887, 128) and model.cancel_clamped(261888, 128)
++    assert not model.cancel_clamped(-262400, 128) and model.cancel_clamped(-262401, 128)
++    assert model.weighted_cancel(261887, 128) == 511 and model.weighted_cancel(-262400, 128) == -512

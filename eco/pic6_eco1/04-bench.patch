@@ -26,14 +26,14 @@
  (``rtl_simulation_s`` of sign-off's bench check in ``--only design,bench,coverage,mutants`` runs of
  ``signoff/pic.toml`` and ``signoff/pic6.toml``). The machine was shared, and an earlier pic6 run of the
 -same bench took 8.8 s.
-+same bench took 8.8 s. The bench of pic6 ECO 1, with the two one-channel cases in
-+``+test=saturation``, took 7.0 s in ``signoff run signoff/pic6_eco1.toml --only bench,coverage,mutants``.
-+Its longest runs were ``+test=window`` at 1.6 s and ``+test=saturation`` at 1.1 s (the simulator's own
-+wall time).
++same bench took 8.8 s. The bench of pic6 ECO 1, with the five one-block clamp and edge cases in
++``+test=saturation``, took 7.6 s in ``signoff run signoff/pic6_eco1.toml --only bench,coverage,mutants``
++(``build/signoff_eco_bench3``). Its longest runs were ``+test=saturation`` at 2.0 s and ``+test=window``
++at 1.7 s (the simulator's own wall time).
  
  =========================== ============================ =========================================================
  Plusargs                    Case                         What it checks
-@@ -156,6 +162,99 @@
+@@ -156,6 +162,107 @@
  byte of a saturated sample held the value that a wrapped, unsaturated sum would give (0x7f instead
  of 0x80).
  
@@ -56,9 +56,12 @@
 +  samples, for which the specification leaves the order free.
 +
 +Words 10 to 14 of ``params.hex`` give the model's clamping blocks, and the first and last clamped sample
-+of the first of them (``model/README.rst``). Three cases clamp. ``l6/saturation`` clamps in every
-+sample of both blocks, in both channels and at both ends. ``l6/saturation_i_high`` clamps only I at
-++511, and ``l6/saturation_q_low`` only Q at -512, each in one block. The bench fails a case whose ``params.hex`` lacks these words, and fails when the bounds leave
++of the first of them (``model/README.rst``). Five cases clamp. ``l6/saturation`` clamps in every
++sample of both blocks, in both channels and at both ends. ``l6/saturation_i_high``,
++``l6/saturation_q_low``, ``l6/saturation_i_low`` and ``l6/saturation_q_high`` clamp one channel at one
++end each, in one block. In ``l6/saturation_q_high`` every clamped sum lies between 511.5 and 512, so it
++clamps only through the rounding half. ``l6/saturation_kept`` clamps nothing although its sums reach
++-512.43 in I and 511.40 in Q. The bench fails a case whose ``params.hex`` lacks these words, and fails when the bounds leave
 +the bit open at the end of a case. Each run prints how many reads had to show 0, had to show 1 or could
 +show either.
 +
@@ -72,10 +75,12 @@
 +                            and must read 1 after the block all the same. A write of 0x0F then leaves
 +                            it set and a write of 0x10 clears it, after which it must read 0 through
 +                            the window readout and until block 1 is sent. Block 1 must set it again.
-+                            ``l6/saturation_i_high`` and ``l6/saturation_q_low`` follow, one block
++                            ``l6/saturation_i_high``, ``l6/saturation_q_low``,
++                            ``l6/saturation_i_low`` and ``l6/saturation_q_high`` follow, one block
 +                            each, with the same checks and each ending with a clear. A flag that
-+                            misses one channel or one end reads 0 after one of them.
-+                            The other three cases must leave it at 0.
++                            misses one channel or one end, or the rounding half, reads 0 after one
++                            of them. ``l6/saturation_kept`` and the other three cases must leave it
++                            at 0.
 +``+test=reset_clk``         After its case, ``l6/saturation`` is sent, and ``rst_n`` is asserted as
 +                            soon as the bit reads 1. The bench checks that this is before the last
 +                            clamped sample of block 0 can have been cancelled, so the reset cuts a
@@ -122,6 +127,9 @@
 +``clamped`` from ``out_of_range(scaled_q)`` alone       saturation: the same for ``l6/saturation_i_high``
 +``out_of_range`` tests only ``shifted > 511``           saturation: the same for ``l6/saturation_q_low``
 +``out_of_range`` tests only ``shifted < -512``          saturation: the same for ``l6/saturation_i_high``
++``out_of_range`` without the rounding half              FAULT_ROUND
++``clamped`` without the I low clamp                     FAULT_ILOW
++``clamped`` without the Q high clamp                    FAULT_QHIGH
 +======================================================= =================================================
 +
 +The other eleven runs pass on the last four copies, because ``l6/saturation`` clamps in both channels
@@ -133,13 +141,13 @@
  Design review coverage
  ----------------------
  
-@@ -224,6 +323,19 @@
+@@ -224,6 +331,19 @@
    so saturation at eight lanes is not simulated.
  * The six-lane cases exist for six lanes only. A build with five, seven or eight lanes has only its
    ``lanes`` case.
-+* ``SATURATED`` is seen only as one bit. The one-channel cases clamp I only at +511 and Q only at
-+  -512, so a flag that misses a channel or an end fails, but the two pairings that are not sent (I at
-+  -512 alone, Q at +511 alone) are not checked on their own.
++* ``SATURATED`` is seen only as one bit. Each of the four pairings of channel and end is sent alone,
++  and the rounding half is tested at +511 (a clamp) and at both ends (no clamp), but only with the two
++  sums of each edge case. The model's test checks the flag one LSB either side of each edge.
 +* The rise is bounded from the ports only. A design that set the bit a few cycles before the first
 +  clamped sample reaches the subtract, for example from the lanes' products while they load, would
 +  still pass, because the lower bound counts only three cycles after the block is ready.
@@ -153,7 +161,7 @@
  
  Surviving mutants
  -----------------
-@@ -231,7 +343,10 @@
+@@ -231,7 +351,10 @@
  Sign-off draws 30 mutants over all modules and 20 in control logic. Both configurations catch 27 of 30
  and 17 of 20, and the same five faults survive in each. The numbers below are the draw numbers of the
  ``--only design,bench,coverage,mutants`` runs with the default seed. The reasons are given in the
@@ -586,7 +594,7 @@
      end
      finish_segment(1'b0);
    endtask
-@@ -1016,11 +1264,109 @@
+@@ -1016,11 +1264,117 @@
      reg_expect(ADDR_WEIGHT, 32'h0000_00FF, {24'h0, case_weight}, "WEIGHT");
    endtask
  
@@ -685,7 +693,6 @@
    task automatic run_saturation();
      start_case("saturation");
      set_traffic(0, 0, ACC_ALWAYS, 0);
--    run_block_by_block(1'b1);
 +    run_saturated_blocks();
 +
 +    // Clamps of one channel at one end each, so that a flag that misses a channel or an end shows
@@ -693,11 +700,19 @@
 +    run_saturated_blocks();
 +    change_case("saturation_q_low");
 +    run_saturated_blocks();
++    change_case("saturation_i_low");
++    run_saturated_blocks();
++
++    // Q clamps only through the rounding half, and then sums just inside both ends that must not set the bit
++    change_case("saturation_q_high");
++    run_saturated_blocks();
++    change_case("saturation_kept");
+     run_block_by_block(1'b1);
 +
      change_case("saturation_w0");
      run_block_by_block(1'b1);
      change_case("rounding");
-@@ -1161,7 +1507,7 @@
+@@ -1161,7 +1515,7 @@
      check_code_staging();
  
      // RANGE and KIND clear on a write of one
@@ -706,7 +721,7 @@
      reg_expect(ADDR_STATUS, 32'h0000_000F, 32'h0, "STATUS after clearing every bit");
      reg_read(ADDR_STATUS, value);
    endtask
-@@ -1176,6 +1522,7 @@
+@@ -1176,6 +1530,7 @@
      int limit;
      int again;
      bit again_valid;
@@ -714,7 +729,7 @@
      reg_write(ADDR_WINDOW, 32'h1);
      read_window_block(shown_block, shown_valid);
      if (!shown_valid) begin
-@@ -1205,6 +1552,7 @@
+@@ -1205,6 +1560,7 @@
      read_window_block(again, again_valid);
      if (again != shown_block || !again_valid)
        fail($sformatf("WINDOW_BLOCK moved from %0d to %0d while held", shown_block, again));
@@ -722,7 +737,7 @@
      reg_write(ADDR_WINDOW, 32'h0);
      $display("window held on block %0d; the unit stopped after %0d blocks and was released", shown_block,
               previous);
-@@ -1306,12 +1654,14 @@
+@@ -1306,12 +1662,14 @@
    // Run: sets far ahead of their blocks, then late, with an empty set between full ones
    task automatic run_sets();
      int expected_beats;
@@ -737,7 +752,7 @@
      expected_beats = beats_taken_without_samples();
      // The input queue may hold up to four beats from the waiting header on
      if (est_sent < expected_beats || est_sent > expected_beats + 4)
-@@ -1323,6 +1673,7 @@
+@@ -1323,6 +1681,7 @@
      // Samples first: two blocks fill the raw buffers, then the sets arrive
      start_segment(1, 1'b1, 1'b1, 1'b0);
      wait_until_still(1'b1, 3000);
@@ -745,7 +760,7 @@
      if (smp_sent != 2 * BLOCK_WORDS && smp_sent != smp_total)
        fail($sformatf("with no sets the unit took %0d sample words, %0d expected", smp_sent,
                       2 * BLOCK_WORDS));
-@@ -1335,6 +1686,68 @@
+@@ -1335,6 +1694,68 @@
      finish_segment(1'b1);
    endtask
  
@@ -814,7 +829,7 @@
    // Run: rst_n alone
    task automatic run_reset_clk();
      logic [31:0] value;
-@@ -1371,6 +1784,8 @@
+@@ -1371,6 +1792,8 @@
      configure_unit();
      start_segment(1, 1'b0, 1'b1, 1'b1);
      finish_segment(1'b1);
@@ -823,7 +838,7 @@
    endtask
  
    // Run: cfg_rst_n alone, the stream running throughout
-@@ -1404,6 +1819,8 @@
+@@ -1404,6 +1827,8 @@
      if (word !== code_words[2])
        fail($sformatf("code word read after cfg_rst_n: expected 0x%016h, read 0x%016h", code_words[2], word));
      finish_segment(1'b1);
@@ -832,7 +847,7 @@
    endtask
  
    // Run: both resets, together and overlapping
-@@ -1480,6 +1897,8 @@
+@@ -1480,6 +1905,8 @@
      configure_unit();
      start_segment(1, 1'b0, 1'b1, 1'b1);
      finish_segment(1'b1);
@@ -841,7 +856,7 @@
    endtask
  
    // Run: random traffic and random register activity
-@@ -1537,7 +1956,7 @@
+@@ -1537,7 +1964,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("cases=%s", case_root))
@@ -850,7 +865,7 @@
      lane_folder = "";
      if (!$value$plusargs("timeout_us=%d", timeout_us))
        timeout_us = 6000;
-@@ -1600,6 +2019,25 @@
+@@ -1600,6 +2027,25 @@
      dropped_since_reset = 0;
      status_expected = STATUS_CODE_LOST;
      set_traffic(0, 0, ACC_ALWAYS, 0);
@@ -876,7 +891,7 @@
  
      smp_valid = 1'b0;
      smp_data = '0;
-@@ -1615,8 +2053,8 @@
+@@ -1615,8 +2061,8 @@
      scan_in = '0;
      rst_n = 1'b1;
      cfg_rst_n = 1'b1;
@@ -887,7 +902,7 @@
  
      // Power-on reset with both clocks running, then an access in the first cycle after it
      #2.0;
-@@ -1658,6 +2096,10 @@
+@@ -1658,6 +2104,10 @@
        fail({"unknown test ", test_name});
  
      $display("%0d register accesses, %0.1f us simulated", host_accesses, $realtime / 1000.0);
