@@ -11,8 +11,14 @@ Rows P1 and P2 come from a review of the six-lane configuration's floorplan
 (pic6), made on its synthesized and placed database before its clock tree and
 routing. It worked through the outline, the west pins, the macros, the power
 feed, the clock tree and the port and loop budgets, and found those sound
-apart from the two rows.
-Every fix is in PIC specification and plan or PIC ports and registers.
+apart from the two rows. Rows E1 to E4 come from a review of pic6 ECO 1 by a
+reviewer with no part in it, before its sign-off: the specification of
+STATUS.SATURATED, the RTL patch, the gates of the layout script against the
+RTL's rounding (checked exhaustively over the bits that decide a clamp), the
+qualifier, resets, scan insertion, clock leaves, the derived counts and the
+integration notes. It found the gates, qualifier, reset and read path sound.
+Every fix is in PIC specification and plan, PIC ports and registers, the
+integration notes or the ECO's patches.
 
 The last column names the testbench run (by its +test name), the run record in
 runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
@@ -227,3 +233,39 @@ runs/).
      - place_bands.txt and the global route of run 12, the detailed route
        of run 12 with no router markers, and sign-off's DRC with no markers
        in run 13.
+   * - E1
+     - The integration notes' pic6_eco1 table had no chain lengths, while
+       two chains grow by one register each, so a chip's test set-up built
+       from pic6's lengths would shift one bit short on them.
+     - medium
+     - doc/integration.rst gives each chain's length as check-floorplan
+       traces it in the ECO's final database, and the full shift length.
+     - check-floorplan and check-scan on pic6_eco1 (run 15).
+   * - E2
+     - No sign-off had run on the ECO's current layout: the only one was on
+       an older database, with a configuration changed since.
+     - medium
+     - The whole sign-off of pic6_eco1 on its final layout, with the
+       project's own checks.
+     - Run 15, and the release run 16.
+   * - E3
+     - The goal on nets routed again (89 plus 55 releases) was no bound,
+       since the router also marks tapers on held clock nets with a
+       non-default rule, which the script does not count: 55 releases and one
+       taper would fail sign-off with the script passing.
+     - low
+     - The goal adds the 49 held nets with a non-default rule: 89 + 55 + 49
+       = 193 (doc/plan.rst, pic6 ECO 1).
+     - The goals check of run 15.
+   * - E4
+     - No case exercised the rounding half at the clamp edges. A flag taken
+       from the unrounded sum passed every SATURATED check, since the
+       clamping cases sat far from 511.5 and -512.5.
+     - low
+     - Cases l6/saturation_q_high (Q clamps at +511 only through the
+       rounding half), l6/saturation_i_low (I alone at -512) and
+       l6/saturation_kept (sums up to -512.43 and +511.40 that must not
+       clamp), and a model test at one LSB round both edges.
+     - +test=saturation, which fails on RTL copies with the unrounded flag
+       or without the I low or Q high clamp (eco/pic6_eco1/04-bench.patch,
+       tb/README.rst in the copy).

@@ -706,10 +706,13 @@ REPLICA_LANES is set after the first synthesis, within the 4 to 8 that the
 specification accepts, to come nearest to 31,000 cells. The sign-off limit on
 cells is 62,000. The first synthesis counted 2,270 cells in each replica lane,
 4,700 to 4,800 in each correlator lane and 5,900 in the estimate receiver, so
-the total at six lanes was 40,621 and four lanes were chosen. The frozen RTL
-synthesizes to 36,064 cells, 9,322 of them registers (run 04 in runs/).
-The six-lane configuration synthesizes to 41,322 cells, 10,492 of them
-registers (run 12 in runs/).
+the total at six lanes was 40,621 and four lanes were chosen. Synthesis
+reports 36,064 cells for the frozen RTL, 9,322 of them registers (run 04 in
+runs/), and the same after the change of run 06. That count includes the six
+SRAM macros. Sign-off's size check counts only standard cells and gives 36,058
+for the same netlist (runs 10 and 14), which is the figure in the README. The
+six-lane configuration synthesizes to 41,322 cells by synthesis's count, 10,492
+of them registers (run 12), and 41,316 by sign-off's (run 13).
 
 
 Verification and sign-off
@@ -718,8 +721,10 @@ Verification and sign-off
 This specification and the Python reference model in model/ come before the
 RTL. The model is bit exact for residuals and accumulations and writes the
 vectors in tests/cases/ that the testbench reads. The self-checking testbench
-is written from this specification by an engineer other than the RTL's author.
-It checks the result link and the residual window against the model.
+was written from this specification and the model, separately from the RTL,
+and takes every expected value from the model's vectors. It checks the result
+link and the residual window against the model, and never looks inside the
+unit.
 
 .. list-table::
    :header-rows: 1
@@ -791,3 +796,150 @@ configuration, pic.sv then took the default of REPLICA_LANES from the define
 PIC_REPLICA_LANES, which is 4 when unset. The four-lane netlist that synthesis
 writes from it is identical, byte for byte, to the one before the change, and
 so is the routed layout (run 12 in runs/).
+
+
+pic6 ECO 1
+==========
+
+At six lanes the weighted replica sum can pass the combiner's 10-bit range
+when strong satellites add up in phase, and the clamped samples are then only
+partly cancelled. The firmware needs to see that, so pic6 ECO 1 adds the
+sticky flag STATUS.SATURATED (bit 4, doc/interface.rst). pic6 release 1.1 is
+signed off, so the change is made as a late change to a handed-off block: the
+RTL, scripts and layout of release 1.1 stay as they are, and the ECO is a
+script on pic6's routed database. pic does not take it, because four lanes
+cannot clamp.
+
+Sources and build
+-----------------
+
+The RTL, model, case and testbench changes are the patches in eco/pic6_eco1/,
+which ``make CONFIG=pic6_eco1`` applies in name order to a copy of rtl/, model/,
+tests/ and tb/ under build/pic6_eco1/source/. The RTL patch adds a flop
+``clamped`` beside the combiner's last stage, qualifies it in the canceller
+with the selected sample (``saturation``), and adds bit 4 to STATUS in
+pic_regs with the other bits' set and clear rules. The copy is synthesized
+like any configuration, and that netlist is what sign-off's equivalence check
+holds the ECO's layout to. The layout stage is eco/pic6_eco1/layout.tcl,
+which starts from build/pic6/layout/final.odb as make rebuilds it from
+release 1.1's files.
+
+Netlist change
+--------------
+
+``tools/eco_diff.py`` compares release 1.1's synthesis with the patched RTL's.
+It takes the registers that only the new netlist has out of it, feeds their
+outputs from new inputs, and has the equivalence checker compare the two
+netlists register by register. The answer is two new registers,
+u_combiner/clamped and u_regs/status[4], and one changed next state, that of
+u_regs/read_data[4]. The other 35,344 compare points are proved equal. The
+script writes build/pic6_eco1/diff/eco_diff.txt.
+
+The layout script builds that change from kit cells, so that each gate can be
+read against the RTL. Synthesis shares the clamp compare with the existing
+saturation logic, which cannot be found by name in the routed netlist, so the
+ECO builds its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Function
+     - Gates
+     - Cells
+   * - Carry of the rounding half into bit 25 (bits 15 to 24 all ones), each
+       channel
+     - 2 nand4, nand2, nor3
+     - 8
+   * - Bits 27 to 25 after rounding all equal, each channel
+     - 2 xnor2, 2 and2, mux2
+     - 10
+   * - Clamp in either channel, and its register
+     - nand2, scan flop
+     - 2
+   * - Start of a STATUS access (address 0x003, state IDLE, request and
+       configuration side running, no memory access)
+     - 2 nor4, 2 nor2, 2 nand4, nor3
+     - 7
+   * - Read of bit 4, ORed into read_data[4]'s next state
+     - nand3b, nand2b
+     - 2
+   * - Bit 4: set by a selected clamped sample, kept unless cleared, and its
+       register
+     - nand3, 3 nand2, scan flop
+     - 5
+   * - Total
+     -
+     - 34
+
+The read term is ORed in ahead of read_data[4]'s data pin. Its old next state
+is 0 whenever a STATUS read starts, since bit 4 did not exist, so the OR gives
+the new function exactly, and read_data[4] keeps its clock gate.
+
+Placement, scan and clock
+-------------------------
+
+Every start cell is locked. Each new cell aims at the mean place of the cells
+on its nets and takes the nearest run of filler sites over which no routed
+Metal1 or Metal2 wire comes within 0.6 um of its pins, so that no start wire
+has to move for it. The fillers that no new cell covers are put back with
+their names and places, and the rest of each gap gets new fillers.
+
+Each new register is a scan flop. Neither is behind a clock gate in the
+patched synthesis, so its clock is the nearest leaf of clk's own tree that has
+fewer than eight sinks, and its reset and scan enable come from nearby nets
+that serve its unit's registers, with the same fanout bound. It joins the nearest chain of its clock ahead of a
+flop whose scan input comes straight from another flop, so that no
+synchronizer pair is split and no chain's end moves. Two chains grow by one
+flop each.
+
+Routing
+-------
+
+The router's incremental mode takes the new and changed nets. The three start
+nets that lost a pin (read_data[4]'s old next state and the two chain nets)
+are routed anew, and the start nets that only gained pins keep their wires,
+which are extended. Every other routed net is held during detailed routing:
+its wires are handed to the router as fixed special wiring and its
+non-default rule is taken off, and both are given back afterwards. The router
+then routes round the start wiring instead of moving it aside. Where a new
+branch still breaks a rule, the script releases the held net in its way, or
+failing that routes the offending start net anew, and routes again. It allows
+at most one release for each of the 55 start nets that gained a pin and stops
+otherwise.
+
+Counts
+------
+
+The counts below are sign-off's goals for pic6_eco1 (signoff/pic6_eco1.toml).
+Sign-off's frozen check leaves fillers out of its cell counts.
+
+* Cells moved: 0, since every start cell is locked.
+* Cells added: the 34 cells above.
+* Cells removed: 0. Only fillers are taken out, each of which has at least
+  one site under a new cell. The new cells cover 121.92 um, or 254 sites of
+  0.48 um, so at most 254 fillers go, and less than eight sites are left at
+  each end of a new cell, which take at most three new fillers (4, 2 and 1
+  sites). The layout stage lists the fillers that it takes out and adds in
+  build/pic6_eco1/layout/eco_change.txt.
+* Nets routed again: the 34 nets that the new cells drive, and the 55 start
+  nets that gain or lose a pin. These are the 26 scaled-sum bits 15 to 27,
+  the 12 held address bits, held_we and held_wdata[4], the two state bits,
+  the request and reset synchronizer outputs, memory_busy and select_valid,
+  read_data[4]'s old next state, and for each new flop its clock leaf, reset,
+  scan enable and chain net. That makes 89. On top of these come the held
+  nets that the script releases, at most one for each of the 55 start nets
+  that gained a pin, and the held nets with a non-default rule (49 clock
+  nets) where a new wire passes closer than the rule's spacing, whose segment
+  there the router's last pass marks as tapered without moving it. The goal
+  is therefore 89 + 55 + 49 = 193.
+
+The repair round after routing aims at sign-off's bars (setup at the flow's
+margin, hold at 0 ns) rather than the flow's hold margin of 0.1 ns, and is
+expected to add nothing: the new functional paths have nanoseconds of slack,
+and the new scan hops about 0.1 ns of hold. A repair for the flow's margin
+would also rework tie cells of the macros, which the ECO leaves alone.
+Anything that the round added would show in the goals above.
+
+No cell of either configuration is a spare, so the ECO needs new base layers.
+doc/integration.rst says what a metal-only change would need.

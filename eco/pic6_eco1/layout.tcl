@@ -347,9 +347,10 @@ foreach inst $new_cells {
     }
 }
 
-# Clock, reset, scan enable and chain of the two new flops. The clock is a leaf
-# of the tree that clocks the unit's own registers, nearest the flop and with
-# room for one more sink, and so on for the reset and scan enable nets.
+# Clock, reset, scan enable and chain of the two new flops. Neither register
+# is behind a clock gate, so the clock is the nearest leaf of clk's own tree
+# with room for one more sink. The reset and scan enable come the same way
+# from nets that serve the unit's own registers.
 proc nearest_net {flop pin from_registers} {
     lassign [$flop getLocation] x y
     set best NULL
@@ -371,10 +372,31 @@ proc nearest_net {flop pin from_registers} {
     return $best
 }
 
+# Clock port at the root of a clock net, through buffers and clock gates
+proc clock_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set source [driver_of $net]
+        if {$source eq "NULL"} {
+            return ""
+        }
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
+            set input [$source findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
 # A chain is joined ahead of the nearest scan flop of the same clock whose
 # scan input comes from another register, so that no synchronizer pair is
 # split and no chain end moves
 proc chain_successor {flop clock_net} {
+    set root [clock_root $clock_net]
+    set roots [dict create]
     lassign [$flop getLocation] x y
     set best NULL
     set best_distance 0
@@ -384,7 +406,11 @@ proc chain_successor {flop clock_net} {
         set source [driver_of $net]
         if {$source eq "NULL" || [[$source getMaster] findMTerm SCD] eq "NULL"} continue
         if {[string match *sync* [plain_name $source]]} continue
-        if {[[$register findITerm CLK] getNet] ne $clock_net} continue
+        set register_clock [[$register findITerm CLK] getNet]
+        if {![dict exists $roots $register_clock]} {
+            dict set roots $register_clock [clock_root $register_clock]
+        }
+        if {[dict get $roots $register_clock] ne $root} continue
         set gap [distance $register $x $y]
         if {$best eq "NULL" || $gap < $best_distance} {
             set best $register
@@ -398,7 +424,7 @@ proc chain_successor {flop clock_net} {
 }
 
 proc hook_up {flop unit_registers reset_registers} {
-    set clock [nearest_net $flop CLK $unit_registers]
+    set clock [nearest_net $flop CLK $::leaf_registers]
     [$flop findITerm CLK] connect $clock
     [$flop findITerm RESET_B] connect [nearest_net $flop RESET_B $reset_registers]
     [$flop findITerm SCE] connect [nearest_net $flop SCE $unit_registers]
@@ -417,7 +443,11 @@ proc hook_up {flop unit_registers reset_registers} {
 set combiner_registers {}
 set unreset_registers {}
 set status_registers {}
+set leaf_registers {}
 dict for {name register} $registers {
+    if {[string match {clknet_leaf_*_clk} [[[$register findITerm CLK] getNet] getName]]} {
+        lappend leaf_registers $register
+    }
     if {[string match {u_combiner/*} $name] && [string match {*$_DFF_P_} [plain_name $register]]} {
         lappend combiner_registers $register
         lappend unreset_registers $register
@@ -589,8 +619,11 @@ foreach net $held {
 }
 close_open_routes
 
-# Repair round on extracted wires, start cells still locked
-repair_after_route $setup_margin $hold_margin
+# Repair round on extracted wires, start cells still locked. Its hold target
+# is sign-off's own, not the flow's margin: the start met the margin by
+# 0.100 ns, and a repair for the new scan hops' last picoseconds of margin
+# would also rework tie cells of the macros, which the ECO leaves alone.
+repair_after_route $setup_margin 0
 dict for {net rule} $held_rules {
     $net setNonDefaultRule $rule
 }
