@@ -405,3 +405,59 @@ pic6's TopMetal2 straps follow the same rule as pic's: east to west, at most
 200 um apart, the first within 100 um of the south edge. The north-most
 193.58 um of pic6 then has no strap of its own, which its IR figure already
 allows for. A full shift of pic6's longest chain takes 1,480 cycles.
+
+
+pic6 ECO 1 (pic6_eco1)
+======================
+
+pic6_eco1 is pic6 release 1.1 with its first functional ECO, which adds
+STATUS.SATURATED (bit 4, PIC ports and registers). It replaces pic6 in a chip
+that wants the flag, and its views have the same names, built by ``make
+CONFIG=pic6_eco1 handoff`` into build/pic6_eco1/handoff/. For the chip, two
+things change from pic6 1.1.
+
+* STATUS bit 4 reads the flag. In pic6 1.1 it reads 0, so firmware written
+  for 1.1 keeps working.
+* Two scan chains are one register longer, since each new register joins the
+  nearest chain of its clock: u_regs/status[4] is on chain 1 and
+  u_combiner/clamped on chain 4. A full shift now takes 1,481 cycles. The
+  lengths are those that check-floorplan traces in the ECO's final database
+  and check-scan shifts.
+
+The outline, the pins and their order, the LEF's size and pins, and the
+supply straps and feed points are those of pic6 1.1. Sign-off's frozen check
+compares the ECO's layout with pic6's final DEF for ports, pins, pin order,
+outline, placement and clock tree. check-views holds the ECO's LEF, pin-order
+file and DEF outline and pins to pic6's views (item abstract-unchanged), and
+check-power-sources finds the same feed points. The LEF's obstructions on
+Metal1 to Metal5 follow the wiring inside the block and do change, which
+matters only to a chip that routes over the block on those layers. The timing
+views change only by the new registers' paths, which are internal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - pic6
+     - pic6_eco1
+   * - Scan chains 0 to 6 (clk), chain 7 (cfg_clk)
+     - 1,480 (chains 0 to 5) or 1,479 (chain 6) registers, 133
+     - 1,481 (chains 1 and 4), 1,480 (chains 0, 2, 3 and 5) or 1,479
+       (chain 6) registers, 133
+   * - STATUS bit 4
+     - reads 0
+     - SATURATED, R/W1C
+
+Metal-only changes
+------------------
+
+Neither configuration carries spare cells, so this ECO needed new cells and
+with them new base layers (Activ, GatPoly and the contacts), and a later
+change of the same kind will too. A change that is to be made on the metal
+masks alone needs spare cells placed before it: a few of each common gate and
+scan flops, spread over the core near the units that are likely to change,
+with their inputs tied and their outputs free. An ECO then rewires them on
+Metal1 to Metal5. Spares take about 1% of the core in a block of this size
+and would move the floorplan of a signed-off release, so they belong in the
+next full layout of the block, not in an ECO.

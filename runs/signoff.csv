@@ -31,3 +31,19 @@ pic6,setup_slack_ns,1.07253
 pic6,synth_cells,41316
 pic6,timed_endpoints,45432
 pic6,wire_length_um,2.99028e+06
+pic6_eco1,bench_block_interval,4218
+pic6_eco1,bench_workload_end_ns,401334
+pic6_eco1,bench_workload_start_ns,91432
+pic6_eco1,cell_area_um2,1.11402e+06
+pic6_eco1,core_area_um2,2.55987e+06
+pic6_eco1,die_area_um2,2.75819e+06
+pic6_eco1,excepted_endpoints,692
+pic6_eco1,exceptions,8
+pic6_eco1,hold_slack_ns,0.060805
+pic6_eco1,max_delays_ns,58.6957
+pic6_eco1,period_ns,8.6957
+pic6_eco1,power_mw,39.738
+pic6_eco1,setup_slack_ns,1.07253
+pic6_eco1,synth_cells,41318
+pic6_eco1,timed_endpoints,45442
+pic6_eco1,wire_length_um,2.99639e+06

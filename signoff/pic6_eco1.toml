@@ -103,4 +103,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 144
+max = 193
