@@ -155,6 +155,25 @@ last pass.
      - 0
      - 0
      - 968,530 (pic), 1,113,560 (pic6)
+   * - 15 pic6_eco1 (pic6 ECO 1), make signoff with --record
+     - 2bbb8e5 with the goal of 9f1fc98
+     - ECO on pic6's routed database, sign-off PASS (frozen check and goals
+       included), own checks pass
+     - +1.073
+     - 0
+     - +0.061
+     - not run (incremental route of 89 nets)
+     - 0
+     - 1,114,016
+   * - 16 release 1.2, clean checkout, make release (pic, pic6, pic6_eco1)
+     - 9f1fc98
+     - sign-off --release, PASS for all three, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1)
+     - 0
+     - +0.052 (pic), +0.059 (pic6), +0.061 (pic6_eco1)
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -163,17 +182,20 @@ skew and the worst paths), 09-release.rst (the release run of the earlier
 commit), 10-idle-inverter.rst and 11-release.rst (release 1.0), and for the six-lane
 configuration pic6 12-pic6-layout.rst (its first layout and the floorplan
 review), 13-pic6-signoff.rst and 14-release.rst (release 1.1, with
-14-release-excerpt.txt). The sign-off
+14-release-excerpt.txt), and for pic6's first functional ECO 15-pic6-eco1.rst
+with 15-signoff-excerpt.txt, 15-eco-diff.txt (the netlist change that
+tools/eco_diff.py found) and 15-eco-paths.txt (the worst paths through the
+new cells), and 16-release.rst (release 1.2, with 16-release-excerpt.txt). The sign-off
 output of runs 04, 05, 07, 08 and 10 is in the NN-signoff-excerpt.txt files
 and that of runs 09 and 11 in NN-release-excerpt.txt, the loop tables of runs
 04, 07, 08 and 10 in NN-loops.txt. Runs 08 and 10 also have the clock-tree
 figures (NN-clock-tree.txt), the ten worst setup and hold endpoints
 (NN-worst-paths.txt, written by worst_paths.py) and the views check
 (NN-views-check.txt), and runs 09 and 11 the views check with its fault tests.
-Run 13 has the same set of files as run 10 (13-signoff-excerpt.txt,
-13-loops.txt, 13-clock-tree.txt, 13-worst-paths.txt, 13-views-check.txt).
+Runs 13 and 15 have the same set of files as run 10 (NN-signoff-excerpt.txt,
+NN-loops.txt, NN-clock-tree.txt, NN-worst-paths.txt, NN-views-check.txt).
 pic.png is the routed layout of runs 10 and 11 and pic6.png that of run 13,
 both drawn small without the signal wires by flow/picture.tcl (make
 picture), and place_congestion.png the congestion map after placement of run
-10's build. signoff.csv holds the main figures of run 10 (rows pic) and run
-13 (rows pic6), recorded by sign-off.
+10's build. signoff.csv holds the main figures of run 10 (rows pic), run 13 (rows
+pic6) and run 15 (rows pic6_eco1), recorded by sign-off.
