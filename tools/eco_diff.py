@@ -134,7 +134,7 @@ def main():
     comparison = report.get("comparison", {})
     differences = comparison.get("differences", [])
     lines = [f"# {os.path.basename(__file__)}: {start_dir}/pic.v against {eco_dir}/pic.v",
-             f"eqcheck verdict\t{report.get('verdict')}\texit {result.returncode}",
+             f"equivalence verdict\t{report.get('verdict')}\texit {result.returncode}",
              f"compare points compared\t{comparison.get('compare_points_compared')}"]
     lines += [f"new register\t{name}\tcut as {port}" for name, port in zip(new, ports)]
     for difference in differences:
