@@ -769,7 +769,9 @@ and the gate-level latency measurement.
 
 Sign-off is the ``signoff`` command with signoff/pic.toml and its locked
 limits in signoff/pic.limits.toml, in modes func and shift at the slow,
-typical and fast corners. CI runs the lock, design and bench checks, the flow
+typical and fast corners. pic6 has signoff/pic6.toml with its own locked
+limits, and pic6_eco1 signoff/pic6_eco1.toml, which includes pic6's locked
+limits and adds the frozen table and the ECO's goals. CI runs the lock, design and bench checks, the flow
 through global placement with the floorplan check (flow/check_floorplan), the
 equivalence checker on the last netlist of that flow and the early sign-off
 check. ``make signoff`` rebuilds the block from a clean checkout to GDS and
