@@ -7,11 +7,16 @@
 # under build/, and pic6, with six, under build/pic6/. pic6_eco1 is pic6
 # release 1.1 with its first functional ECO: the patches in eco/pic6_eco1
 # applied to a copy of the sources, and a scripted change to pic6's routed
-# database, under build/pic6_eco1/. Stage targets take CONFIG=pic6 or
-# CONFIG=pic6_eco1 (default pic). all, handoff, views, checks, signoff and
-# release run every configuration unless CONFIG is given.
+# database, under build/pic6_eco1/. pic140 is pic's 140 MHz speed grade:
+# pic's RTL with the variant files that designs/pic140.json names in place
+# of some of its modules, under build/pic140/. Stage targets take
+# CONFIG=pic6, pic6_eco1 or pic140 (default pic). all, handoff, views,
+# checks, signoff and release run every configuration unless CONFIG is given.
+#
+# The compute clock's period comes from the configuration's design file and
+# reaches the constraints as PIC_CLK_PERIOD.
 
-CONFIGS := pic pic6 pic6_eco1
+CONFIGS := pic pic6 pic6_eco1 pic140
 BOTH_GOALS := all handoff views checks signoff release
 
 ifeq ($(CONFIG),)
@@ -30,18 +35,38 @@ ifneq ($(CONFIG),)
 ifeq ($(CONFIG),pic)
 LANES := 4
 BUILD := build
+DESIGN := design.json
 else ifeq ($(CONFIG),pic6)
 LANES := 6
 BUILD := build/pic6
+DESIGN := designs/pic6.json
 else ifeq ($(CONFIG),pic6_eco1)
 LANES := 6
 BUILD := build/pic6_eco1
+DESIGN := designs/pic6_eco1.json
 ECO_DIR := eco/pic6_eco1
 START_CONFIG := pic6
 START_LAYOUT := build/pic6/layout
+else ifeq ($(CONFIG),pic140)
+LANES := 4
+BUILD := build/pic140
+DESIGN := designs/pic140.json
+# Its file list is the design file's
+LIST_FROM_DESIGN := 1
+# pic's outline, kept while the grade's cells fill it within the band, and
+# with it pic's abstract
+export PIC_DIE := 1407.15 1829.295
+ABSTRACT_OF := pic
 else
-$(error CONFIG is pic, pic6 or pic6_eco1, not $(CONFIG))
+$(error CONFIG is pic, pic6, pic6_eco1 or pic140, not $(CONFIG))
 endif
+
+# The compute clock's period, from the design file's first clock
+PIC_CLK_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
+ifeq ($(PIC_CLK_PERIOD),)
+$(error no clock period in $(DESIGN))
+endif
+export PIC_CLK_PERIOD
 
 include tools/tools.mk
 
@@ -52,7 +77,10 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 HANDOFF_DIR := $(BUILD)/handoff
 STAMPS := $(BUILD)/stamps
-ifeq ($(ECO_DIR),)
+ifneq ($(LIST_FROM_DESIGN),)
+RTL_LIST := $(BUILD)/files.f
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+else ifeq ($(ECO_DIR),)
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr ' ' '\n' | grep -v -e '^[+-]' -e '^$$')
 else
@@ -99,11 +127,20 @@ $(RTL_LIST): $(STAMPS)/source
 	sed -i 's#^rtl/#$(SOURCE)/rtl/#' $(RTL_LIST)
 endif
 
+# A design file's list of sources, for a configuration that takes it from there
+ifneq ($(LIST_FROM_DESIGN),)
+$(STAMPS)/files: $(DESIGN) FORCE
+	$(call stamp,)
+$(RTL_LIST): $(STAMPS)/files
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $@
+endif
+
 # Synthesis
 synth: $(SYNTH_DIR)/pic.v
 
 $(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,lanes=$(LANES) $(TOOL_VERSIONS))
+	$(call stamp,lanes=$(LANES) clk=$(PIC_CLK_PERIOD) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/pic.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)

@@ -40,13 +40,18 @@ check-clock-tree:
 # Hand-off views read together, and the same check on damaged copies of them.
 # A view kept elsewhere takes its own option, such as --def FILE. The port
 # budgets are held to the configuration's row of runs/signoff.csv. An ECO's
-# views must also keep its start's abstract.
-CHECK_VIEWS_OPTIONS ?= $(if $(START_LAYOUT),--start $(dir $(START_LAYOUT))handoff)
+# views must also keep its start's abstract, and pic140's views pic's.
+KEPT_VIEWS := $(if $(START_LAYOUT),$(dir $(START_LAYOUT))handoff,$(if $(ABSTRACT_OF),build/handoff))
+CHECK_VIEWS_OPTIONS ?= $(if $(KEPT_VIEWS),--start $(KEPT_VIEWS))
 
-check-views:
+.PHONY: kept-views
+kept-views:
+	$(if $(ABSTRACT_OF),$(MAKE) CONFIG=$(ABSTRACT_OF) handoff)
+
+check-views: $(if $(ABSTRACT_OF),kept-views)
 	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)
 
 # The standard library's unittest, so that no test package is needed
-check-views-faults:
+check-views-faults: $(if $(ABSTRACT_OF),kept-views)
 	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)" \
 	    $(CHECK_PYTHON) checks/test_views.py

@@ -8,13 +8,13 @@ import os
 import re
 import sys
 import time
+import tomllib
 import xml.etree.ElementTree as ElementTree
 
 CHECK = "views"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = "pic"
 CLOCKS = ("clk", "cfg_clk")
-PERIODS = {"func": {"clk": 8.6957, "cfg_clk": 20.0}, "shift": {"clk": 50.0, "cfg_clk": 50.0}}
 CASE_VALUES = {"func": "0", "shift": "1"}
 TEST_PINS = ("scan_en", "test_mode")
 CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
@@ -1440,6 +1440,28 @@ def item_liberty_corner(views):
                   f"(closest: {name} {kind} {table_name} {slow_value:.3f} against {fast_value:.3f} ns)")
 
 
+# Clock periods by mode, from the limits that the sign-off configuration includes
+def spec_periods(config):
+    path = os.path.join(ROOT, "signoff", f"{config}.toml")
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} not found")
+    with open(path, "rb") as handle:
+        included = tomllib.load(handle).get("include", [])
+    periods = {}
+    for name in [included] if isinstance(included, str) else included:
+        with open(os.path.join(ROOT, name), "rb") as handle:
+            for clock in tomllib.load(handle).get("timing", {}).get("clock", []):
+                for mode in clock.get("modes", []):
+                    for port in clock["name"]:
+                        targets = CLOCKS if port == "*" else [port]
+                        for target in targets:
+                            periods.setdefault(mode, {}).setdefault(target, clock["period_ns"])
+    for mode in CASE_VALUES:
+        if set(periods.get(mode, {})) != set(CLOCKS):
+            raise ViewError(f"the limits of {config} give mode {mode} the clocks {sorted(periods.get(mode, {}))}")
+    return periods
+
+
 # The rows are named by sign-off configuration, whose top module is always pic
 def read_slack(path, config):
     if not os.path.isfile(path):
@@ -1706,7 +1728,7 @@ def item_sdc(views, mode):
     problems = list(sdc["problems"])
 
     # Clocks and periods of the mode
-    expected = PERIODS[mode]
+    expected = spec_periods(views.config)[mode]
     if set(sdc["clocks"]) != set(expected):
         problems.append(f"clocks {short(sdc['clocks'])}, expected {short(expected)}")
     for clock, period in expected.items():
@@ -1791,8 +1813,9 @@ def item_spef_corner(views):
     return True, f"total capacitance {slow:.3f} pF at the slow corner above {fast:.3f} pF at the fast"
 
 
-# An ECO keeps its start's abstract: the LEF's class, size and pins, the
-# pin-order file and the DEF's outline and pins equal the start's. The LEF's
+# An ECO keeps its start's abstract, and pic140 keeps pic's: the LEF's class,
+# size and pins, the pin-order file and the DEF's outline and pins equal those
+# of the other configuration's views. The LEF's
 # obstructions follow the wiring inside, so only their count is given.
 def item_abstract_unchanged(views):
     problems = []
@@ -1856,10 +1879,10 @@ def arguments(argv=None):
     for key, name in FILES.items():
         parser.add_argument(f"--{key.replace('_', '-')}", dest=key, help=f"path of {name} (default DIR/{name})")
     parser.add_argument("--config", required=True,
-                        help="sign-off configuration (pic, pic6 or pic6_eco1), whose rows of the sign-off figures apply")
+                        help="sign-off configuration (pic, pic6, pic6_eco1 or pic140), whose limits and rows of the sign-off figures apply")
     parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
     parser.add_argument("--only", help="comma-separated items to run")
-    parser.add_argument("--start", help="views of an ECO's start configuration, whose abstract must be kept")
+    parser.add_argument("--start", help="views of the configuration whose abstract must be kept (an ECO's start, or pic for pic140)")
     options = parser.parse_args(argv)
     paths = {key: getattr(options, key) or os.path.join(options.dir, name) for key, name in FILES.items()}
     return options, paths

@@ -1,8 +1,18 @@
 # Functional mode (also the flow mode, which leaves the test pins free)
 
 # Clocks
-create_clock -name clk -period 8.6957 [get_ports clk]
-set_clock_uncertainty -setup 0.2609 [get_clocks clk]
+# The compute clock's period is the configuration's: PIC_CLK_PERIOD, a Tcl or
+# environment variable that the sign-off configuration's modes and the
+# Makefile set from the design file. Its setup uncertainty is 3% of it.
+if {![info exists PIC_CLK_PERIOD]} {
+    if {![info exists ::env(PIC_CLK_PERIOD)]} {
+        error "PIC_CLK_PERIOD, the compute clock's period in ns, is not set"
+    }
+    set PIC_CLK_PERIOD $::env(PIC_CLK_PERIOD)
+}
+set clk_period [format %.4f $PIC_CLK_PERIOD]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $clk_period}]] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
@@ -23,7 +33,8 @@ if {$PIC_MODE eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-set crossing_bound 8.6957
+# The handshake crossing is bounded by one compute clock period
+set crossing_bound $clk_period
 source [file join [file dirname [info script]] common.sdc]
 
 # Loads

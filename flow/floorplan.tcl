@@ -45,10 +45,16 @@ set a $aspect
 set b [expr {-2.0 * $core_inset * (1.0 + $aspect)}]
 set c [expr {4.0 * $core_inset * $core_inset - $needed_area}]
 set nominal_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+# A configuration may keep another's outline (PIC_DIE, "width height" in um),
+# which its cells must then fill within the same band.
+set steps [expr {[info exists ::env(PIC_DIE)] ? 0 : 400}]
 set best ""
-for {set step -400} {$step <= 400} {incr step} {
+for {set step -$steps} {$step <= $steps} {incr step} {
     set width [expr {round(20.0 * $nominal_width + $step) / 20.0}]
     set height [expr {round(200.0 * $aspect * $width) / 200.0}]
+    if {$steps == 0} {
+        lassign $::env(PIC_DIE) width height
+    }
     set sites [expr {int(floor(($width - $core_inset - $core_west) / $site_width + 1e-9))}]
     set rows [expr {int(floor(($height - $core_inset - $core_south) / $row_height + 1e-9))}]
     set east_inset [expr {$width - $core_west - $sites * $site_width}]
@@ -63,6 +69,10 @@ if {$best eq ""} {
     error "floorplan: no outline keeps the core inset within half a micron"
 }
 lassign $best miss die_width die_height sites rows
+if {$miss > 0.005} {
+    error [format "floorplan: the cells fill %.4f of the core of %s x %s um, outside the band of %.3f +- 0.005" \
+        [expr {($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}] $die_width $die_height $start_utilization]
+}
 set core_east [expr {$core_west + $sites * $site_width}]
 set core_north [expr {$core_south + $rows * $row_height}]
 set core_width [expr {$core_east - $core_west}]

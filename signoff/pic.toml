@@ -36,7 +36,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/pic.sdc"]
-vars = { PIC_MODE = "func" }
+vars = { PIC_MODE = "func", PIC_CLK_PERIOD = "8.6957" }
 
 [[mode]]
 name = "shift"
