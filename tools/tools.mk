@@ -31,3 +31,7 @@ endef
 define EQUIV_RUN
 	tools/equiv.sh $(1) $(2) $(RTL_LIST) $(LANES) $(SYNTH_DIR)/hints
 endef
+
+# Equivalence of a speed grade's variant file with pic's module:
+# $(VARIANT_EQUIV) [--expect-difference] REFERENCE VARIANT MODULE RUN_FOLDER
+VARIANT_EQUIV = tools/equiv_variant.sh
