@@ -95,7 +95,7 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
 include checks/checks.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff views picture signoff release ci-flow bench bench-lanes power-sources check-power-sources \
-        equiv-synth equiv-place check-floorplan early clean FORCE
+        equiv-synth equiv-place equiv-variants equiv-variants-fault check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 all: handoff picture
@@ -275,6 +275,25 @@ equiv-synth: $(SYNTH_DIR)/pic.v
 equiv-place: $(LAYOUT_DIR)/place.odb
 	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v,$(BUILD)/equiv/place)
 
+# A speed grade's variant files, each proved equal to pic's module of its name,
+# and the proof seen to fail on a copy of the carrier NCO whose adder takes a
+# carry into bit 0
+VARIANTS := $(filter variants/%,$(RTL_FILES))
+VARIANT_FAULT_DIR := $(BUILD)/equiv/variant_fault
+
+equiv-variants:
+	@test -n "$(VARIANTS)" || { echo "$(CONFIG) has no variant files"; exit 1; }
+	@status=0; for variant in $(VARIANTS); do \
+	    module=$$(basename $$variant .sv); echo "equiv-variants: $$module"; \
+	    $(VARIANT_EQUIV) rtl/$$module.sv $$variant $$module $(BUILD)/equiv/variants/$$module || status=1; \
+	done; exit $$status
+
+equiv-variants-fault:
+	@mkdir -p $(VARIANT_FAULT_DIR)
+	sed 's/{generated\[9\]\[30:0\], 1'"'"'b0}/{generated[9][30:0], 1'"'"'b1}/' variants/pic140/pic_carrier_nco.sv > $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv
+	@! cmp -s variants/pic140/pic_carrier_nco.sv $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv || { echo "equiv-variants-fault: the fault was not applied"; exit 1; }
+	$(VARIANT_EQUIV) --expect-difference rtl/pic_carrier_nco.sv $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv pic_carrier_nco $(VARIANT_FAULT_DIR)/run
+
 early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/early
 
@@ -316,8 +335,9 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 # Sign-off: the command on the final layout, then the project's own checks;
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
-# An ECO's own checks add the netlist change against its start
-OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff)
+# An ECO's own checks add the netlist change against its start,
+# and a speed grade's its variant proofs
+OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff) $(if $(VARIANTS),equiv-variants equiv-variants-fault)
 
 signoff: gds handoff picture check-power-sources
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status

@@ -1,7 +1,8 @@
 # Clock tree figures of the routed block at the slow and fast corners: clock
 # arrival at every register and memory clock pin of clk and cfg_clk, the
-# earliest and latest registers, the memories' advance on the register mean,
-# and the clock skew on the ten worst setup (slow) or hold (fast) paths.
+# earliest and latest registers, the memories' advance on the register mean
+# and on their read registers after derates, the setup and hold margin of the
+# memories' inputs, and the clock skew on the ten worst setup (slow) or hold (fast) paths.
 #
 # Arrivals are the mid-point of the early and late arrival, so the 5% derates
 # cancel. The block is read as sign-off reads it (load_views in common.tcl).
@@ -37,6 +38,16 @@ proc clock_pin_of {pin} {
     return ""
 }
 
+# An input whose net a tie cell drives has no timing check
+proc tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # One corner in this session
 proc measure {corner out} {
     set parasitics [load_views $corner]
@@ -44,6 +55,7 @@ proc measure {corner out} {
     puts $report "corner $corner, parasitics $parasitics"
 
     set missing {}
+    set memories {}
     set means [dict create]
     foreach clock {clk cfg_clk} {
         set arrivals {}
@@ -74,8 +86,16 @@ proc measure {corner out} {
                 set clocks [lmap item [get_property $pin clocks] { get_full_name $item }]
                 if {$clocks eq [list $clock]} {
                     set memory [arrival $pin]
-                    puts $report [format "  memory   %.3f ns  %s, ahead of the register mean by %.3f ns" \
-                        $memory [get_full_name $inst] [expr {$mean - $memory}]]
+                    set name [get_full_name $inst]
+                    set register [lindex [get_pins -quiet [file dirname $name]/dout*/CLK] 0]
+                    if {$register eq ""} {
+                        close $report
+                        verdict 0 "corner $corner: no read-data register beside $name"
+                    }
+                    set derated [expr {[get_property $register arrival_min_rise] - [get_property $pin arrival_max_rise]}]
+                    puts $report [format "  memory   %.3f ns  %s, ahead of the register mean by %.3f ns, of its read register by %.3f ns derated" \
+                        $memory $name [expr {$mean - $memory}] $derated]
+                    lappend memories $inst
                 }
             }
         }
@@ -84,6 +104,52 @@ proc measure {corner out} {
         close $report
         verdict 0 "corner $corner: no register sinks on [join $missing {, }]"
     }
+
+    # Setup and hold margin of every memory input, worst pin of each group;
+    # every pin is in macro_inputs_CORNER.tsv
+    puts $report "memory inputs: worst setup and hold slack by pin group (ns)"
+    set table [open $out/macro_inputs_$corner.tsv w]
+    puts $table "memory\tpin\tsetup_slack_ns\thold_slack_ns"
+    foreach inst $memories {
+        set groups [dict create]
+        set tied_pins [dict create]
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] ne "input"} continue
+            set lib_pin [get_property $pin lib_pin_name]
+            if {$lib_pin eq "A_CLK"} continue
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            set timed [expr {[string is double -strict $setup] && [string is double -strict $hold] && abs($setup) < 1e20 && abs($hold) < 1e20}]
+            if {!$timed && [tied $pin]} {
+                regsub {\[\d+\]$} $lib_pin {} group
+                dict incr tied_pins $group
+                continue
+            }
+            if {!$timed} {
+                close $table
+                close $report
+                verdict 0 "corner $corner: [get_full_name $pin] has no setup or hold check"
+            }
+            puts $table [format "%s\t%s\t%.4f\t%.4f" [get_full_name $inst] $lib_pin $setup $hold]
+            regsub {\[\d+\]$} $lib_pin {} group
+            if {![dict exists $groups $group]} {
+                dict set groups $group [list $setup $lib_pin $hold $lib_pin 0]
+            }
+            lassign [dict get $groups $group] worst_setup setup_pin worst_hold hold_pin count
+            if {$setup < $worst_setup} { set worst_setup $setup; set setup_pin $lib_pin }
+            if {$hold < $worst_hold} { set worst_hold $hold; set hold_pin $lib_pin }
+            dict set groups $group [list $worst_setup $setup_pin $worst_hold $hold_pin [incr count]]
+        }
+        dict for {group figures} $groups {
+            lassign $figures worst_setup setup_pin worst_hold hold_pin count
+            puts $report [format "  %-18s %-8s %3d pins  setup %7.3f (%s)  hold %7.3f (%s)" \
+                [get_full_name $inst] $group $count $worst_setup $setup_pin $worst_hold $hold_pin]
+        }
+        dict for {group count} $tied_pins {
+            puts $report [format "  %-18s %-8s %3d pins  tied to a constant, untimed" [get_full_name $inst] $group $count]
+        }
+    }
+    close $table
 
     # Skew on the worst paths: capture less launch arrival, so a positive
     # figure helps setup and costs hold

@@ -5,12 +5,12 @@
     "rtl/pic_sync.sv",
     "rtl/pic_reset_sync.sv",
     "rtl/pic_clock_gate.sv",
-    "rtl/pic_carrier_nco.sv",
-    "rtl/pic_code_nco.sv",
+    "variants/pic140/pic_carrier_nco.sv",
+    "variants/pic140/pic_code_nco.sv",
     "rtl/pic_sincos.sv",
     "rtl/pic_code_window.sv",
     "rtl/pic_replica_lane.sv",
-    "rtl/pic_correlator_lane.sv",
+    "variants/pic140/pic_correlator_lane.sv",
     "rtl/pic_combiner.sv",
     "rtl/pic_code_reader.sv",
     "rtl/pic_sram_256x32.sv",
