@@ -945,3 +945,201 @@ Anything that the round added would show in the goals above.
 
 No cell of either configuration is a spare, so the ECO needs new base layers.
 doc/integration.rst says what a metal-only change would need.
+
+
+Speed grade pic140
+==================
+
+pic140 is pic, with four replica lanes, closed at 140 MHz: clk has a period
+of 7.1429 ns and 0.2143 ns of setup uncertainty, and every other target is
+pic's (signoff/pic140.limits.toml). Every setup slack of pic loses 1.506 ns at
+the new clock. The configuration is designs/pic140.json, signoff/pic140.toml
+and build/pic140/. The compute clock's period reaches the constraints from the
+configuration as PIC_CLK_PERIOD, set by the Makefile from the design file and
+by each sign-off mode, and constraints/func.sdc derives the setup uncertainty
+(3%) and the handshake bound (one clk period) from it. Port budgets stay in
+nanoseconds.
+
+The files of rtl/ are pic's and stay byte-identical, because pic6 ECO 1's
+patch applies to them by context. The grade's changes are variant files in
+variants/pic140/ with the module names of the files they replace, and only
+designs/pic140.json names them.
+
+Timing budget
+-------------
+
+The budget was taken before any RTL change (run 17 in runs/). Three timings
+of pic's RTL are set against the grade's clock: pic's run 10 layout timed by
+sign-off at 7.1429 ns, the synthesized netlists for 115 and 140 MHz timed at
+7.1429 ns with ideal clocks and no wires, and a trial layout of pic's RTL
+synthesized for 140 MHz on pic's outline, timed by sign-off. The slack is the
+worst endpoint of each class at the slow corner, with the count of endpoints
+below zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 13 35
+
+   * - Class
+     - Run 10 layout at 140 MHz
+     - Synthesis, 115 to 140 MHz (no wires)
+     - Trial layout, pic's RTL
+     - Planned fix
+   * - NCO phase loops
+     - -0.475 ns, 88
+     - +0.500 to +1.395 ns
+     - +0.031 ns
+     - prefix adders in both NCOs, the code NCO's wrap and select kept in the
+       cycle
+   * - Accumulate-and-dump
+     - -0.258 ns, 8
+     - +0.942 to +1.728 ns
+     - +0.548 ns
+     - accumulate in blocks with looked-ahead carries, in the cycle
+   * - SRAM read data
+     - +0.193 ns, 0
+     - -0.016 ns (no clock lead)
+     - +0.241 ns
+     - none in RTL: read data stays registered at the macro pins, and the
+       macro clock lead is planned (below)
+   * - SRAM inputs
+     - +4.090 ns, 0
+     - +6.184 ns
+     - +4.628 ns
+     - none
+   * - Pipelined arithmetic
+     - -0.168 ns, 4
+     - +0.662 to +1.777 ns
+     - +0.409 ns
+     - none: synthesis for 140 MHz recovers it
+   * - Control and sequencing
+     - -0.143 ns, 5
+     - +1.596 to +2.438 ns
+     - +0.156 ns
+     - a prefix adder for the code NCO's load-time difference, whose path
+       from the sequencer's weak_pass registers is the worst here
+   * - Link and test ports
+     - +1.004 ns, 0
+     - +2.705 ns
+     - +1.111 ns
+     - none: every port stays registered at its pin
+   * - Handshake crossing
+     - +2.160 ns, 0
+     - +5.320 to +5.742 ns
+     - +2.565 ns
+     - none: the bound follows the clk period
+
+Synthesis at the new clock recovers most of it. For 140 MHz it builds the 14
+32-bit and seven 34-bit NCO sums for speed, where at 115 MHz it built them
+small, and it restructures the combiner and the sequencing logic, so that the
+trial layout of pic's own RTL already met 140 MHz at sign-off's timing, by
++0.031 ns on a correlator lane's code NCO. That margin is too thin to carry
+through the tree and the repair rounds, and the single-cycle loops are exactly
+where a faster adder costs least, so the variants below are the plan. The
+pipelined classes, the ports and the crossing need nothing.
+
+The variants and their expected figures, from synthesis of each (runs 17 and
+18), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 16 20
+
+   * - Variant
+     - Change
+     - Expected slack
+     - Cell area
+   * - pic_carrier_nco
+     - 32-bit phase add as a Brent-Kung prefix adder (nine carry levels)
+     - +1 ns
+     - about +300 um2 a lane
+   * - pic_code_nco
+     - one Brent-Kung adder for the 21 low bits that the stepped and wrapped
+       sums share, two blocks with a looked-ahead carry above them for each
+       sum, the select on the wrapped sum's sign, and a prefix adder for the
+       load-time difference rate - length
+     - +0.5 to +1 ns
+     - about +350 um2 a lane
+   * - pic_correlator_lane
+     - each 24-bit accumulate in blocks of bits 0 to 6, 7 to 13, 14 to 18 and
+       19 to 23 with looked-ahead carries into bits 14 and 19
+     - +1 ns
+     - about +150 um2 an accumulator
+
+Synthesis folds a written-out prefix tree back into a carry chain wherever its
+own estimate shows slack, and that estimate is looser than the layout, so the
+inner terms of each adder are kept by attribute. Each variant keeps pic's
+registers, names and cycle behaviour, and ``make CONFIG=pic140 equiv-variants``
+proves it equal to pic's module register by register. No variant changes
+cycle behaviour, so none rests on the testbench alone. The raw-to-residual
+latency stays at 10 cycles, and no stage was added.
+
+SRAM clock and read data
+------------------------
+
+The kit's Liberty views give these figures (runs/17-sram-liberty.txt, least
+and largest table entries over rise and fall):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 17 17
+
+   * - Figure, ns
+     - 512 words, slow
+     - 256 words, slow
+     - 512 words, fast
+     - 256 words, fast
+   * - Clock to A_DOUT
+     - 6.272 to 6.725
+     - 5.016 to 5.435
+     - 2.303 to 2.477
+     - 1.841 to 2.002
+   * - Setup of A_ADDR
+     - -1.268 to -0.073
+     - -1.268 to -0.073
+     - -0.538 to 0.115
+     - -0.538 to 0.115
+   * - Hold of A_ADDR
+     - 0.173 to 1.380
+     - 0.173 to 1.380
+     - -0.011 to 0.642
+     - -0.011 to 0.642
+   * - Hold of A_DIN
+     - 0.326 to 1.218
+     - 0.326 to 1.076
+     - 0.041 to 0.479
+     - 0.041 to 0.427
+
+The read path of a 512-word macro binds. Its clock-to-data at the smallest
+load and slew, 6.38 ns rising and 6.27 ns falling for 512 x 32 bits and 6.42 ns
+rising for 512 x 64, is 6.74 ns with the 5% late derate, and the
+read register's scan flop needs 0.335 ns of setup at the slow corner, against
+7.1429 - 0.2143 = 6.93 ns. With no clock lead the read misses by about 0.17 ns
+at placement (trial layout), so the lead is part of the clock plan. It stays
+pic's planned figure, set before the tree is built: flow/cts.tcl moves each
+macro's clock pin up the tree until it is at least 0.5 ns ahead of the
+register mean at the slow corner (macro_clock_advance in flow/settings.tcl).
+After the derates on the unshared clock paths that lead is 0.41 to 0.55 ns on
+the macro's own read register at the slow corner and 0.13 to 0.22 ns at the
+fast one (cts_macro_clock.txt of the trial layouts), which leaves the read
++0.2 to +0.3 ns. A larger lead would take from the macro inputs' setup, which
+has more than 4 ns, and help their hold, but the read needs no more. The read
+registers stay in the SRAM wrappers, beside the pins, as in pic. The
+clock-tree check reports the lead apart from the register skew, both plain
+and on the read register after derates, with the setup and hold margin of
+every memory input at both corners.
+
+Area and outline
+----------------
+
+pic's core and macros leave 716,100 to 739,900 um2 of standard cells inside
+the 54% band (plus or minus 0.5%) at the floorplan. pic has 725,511. Synthesis
+of pic's RTL for 140 MHz gives 731,624 um2 at the floorplan (54.15%), and with
+the three variants 739,058 um2 (54.46%), so pic140 keeps pic's outline,
+1,407.15 x 1,829.295 um, with 842 um2 to spare. The flow takes pic's outline
+from the Makefile (PIC_DIE) and stops at the floorplan when the cells fall
+outside the band, so any later growth moves pic140 to an outline of its own at
+54%, with pic's pin order, as pic6 did. The band counts the cells that enter
+the floorplan. Scan flops, the tree, repair buffers and hold buffers come
+later in every configuration, and their area is recorded against pic's at
+sign-off (README).
