@@ -21,7 +21,11 @@ module pic_carrier_nco (
   end
 
   // Brent-Kung tree, level 0 from the bits. Groups that reach bit 0 never
-  // need their propagate term, so it passes through unused.
+  // need their propagate term, so it passes through unused. Synthesis folds an
+  // unkept tree back into a carry chain wherever its own estimate shows slack,
+  // and that estimate is looser than the layout, so each node's generate term
+  // is kept. Bit 31's carry out is unused and stays free, since a kept term
+  // that nothing reads would leave its driver idle.
   logic [31:0] generated [10];
   logic [31:0] propagated [10];
 
@@ -34,7 +38,13 @@ module pic_carrier_nco (
       localparam bit UP = step < 5 && (i + 1) % (2 * SPAN) == 0;
       localparam bit DOWN = step >= 5 && (i + 1) % (2 * SPAN) == SPAN && i >= 2 * SPAN;
       if (UP || DOWN) begin : gen_node
-        assign generated[step + 1][i] = generated[step][i] | (propagated[step][i] & generated[step][i - SPAN]);
+        if (i < 31) begin : gen_kept
+          (* keep *) logic node_generate;
+          assign node_generate = generated[step][i] | (propagated[step][i] & generated[step][i - SPAN]);
+          assign generated[step + 1][i] = node_generate;
+        end else begin : gen_free
+          assign generated[step + 1][i] = generated[step][i] | (propagated[step][i] & generated[step][i - SPAN]);
+        end
         if (UP && i >= 2 * SPAN) begin : gen_group
           assign propagated[step + 1][i] = propagated[step][i] & propagated[step][i - SPAN];
         end else begin : gen_unused
@@ -45,17 +55,6 @@ module pic_carrier_nco (
         assign propagated[step + 1][i] = propagated[step][i];
       end
     end
-  end
-
-  // Synthesis folds an unkept tree back into a carry chain wherever its own
-  // estimate shows slack, and that estimate is looser than the layout. So the
-  // inner levels are kept, and the first and last stay free for the mapping.
-  (* keep *) logic [31:0] inner_generated [2:8];
-  (* keep *) logic [31:0] inner_propagated [2:8];
-
-  for (genvar step = 2; step <= 8; step++) begin : gen_inner
-    assign inner_generated[step] = generated[step];
-    assign inner_propagated[step] = propagated[step];
   end
 
   // Single-cycle loop: phase register, prefix adder, phase register

@@ -36,11 +36,15 @@ module pic_code_nco (
   // Groups that reach bit 0 never need their propagate term, so it passes
   // through unused. Synthesis folds an unkept tree back into a carry chain
   // wherever its own estimate shows slack, and that estimate is looser than
-  // the layout, so every term is kept.
-  (* keep *) logic [31:0] generated [2][10];
-  (* keep *) logic [31:0] propagated [2][10];
+  // the layout, so each node's generate term is kept up to the last carry
+  // that a sum reads (bit 20 of the low tree, bit 12 of the difference's).
+  // A kept term that nothing reads would leave its driver idle.
+  logic [31:0] generated [2][10];
+  logic [31:0] propagated [2][10];
 
   for (genvar tree = 0; tree < 2; tree++) begin : gen_tree
+    localparam int LAST = tree == LOW ? 20 : 12;
+
     assign generated[tree][0] = operand_a[tree] & operand_b[tree];
     assign propagated[tree][0] = operand_a[tree] ^ operand_b[tree];
 
@@ -50,8 +54,14 @@ module pic_code_nco (
         localparam bit UP = step < 5 && (i + 1) % (2 * SPAN) == 0;
         localparam bit DOWN = step >= 5 && (i + 1) % (2 * SPAN) == SPAN && i >= 2 * SPAN;
         if (UP || DOWN) begin : gen_node
-          assign generated[tree][step + 1][i] = generated[tree][step][i]
-                                              | (propagated[tree][step][i] & generated[tree][step][i - SPAN]);
+          if (i <= LAST) begin : gen_kept
+            (* keep *) logic node_generate;
+            assign node_generate = generated[tree][step][i] | (propagated[tree][step][i] & generated[tree][step][i - SPAN]);
+            assign generated[tree][step + 1][i] = node_generate;
+          end else begin : gen_free
+            assign generated[tree][step + 1][i] = generated[tree][step][i]
+                                                | (propagated[tree][step][i] & generated[tree][step][i - SPAN]);
+          end
           if (UP && i >= 2 * SPAN) begin : gen_group
             assign propagated[tree][step + 1][i] = propagated[tree][step][i] & propagated[tree][step][i - SPAN];
           end else begin : gen_unused
