@@ -57,6 +57,8 @@ LIST_FROM_DESIGN := 1
 # with it pic's abstract
 export PIC_DIE := 1407.15 1829.295
 ABSTRACT_OF := pic
+# Its own layout settings on top of pic's
+export PIC_CONFIG_SETTINGS := flow/pic140.tcl
 else
 $(error CONFIG is pic, pic6, pic6_eco1 or pic140, not $(CONFIG))
 endif
@@ -90,7 +92,7 @@ RTL_FILES = $(STAMPS)/source
 endif
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS)
 
 include checks/checks.mk
 

@@ -49,6 +49,25 @@ proc driver_input {net} {
     }
     return ""
 }
+
+# The lead is taken on the register mean, or where a configuration sets
+# macro_clock_lead_derated, on the macro's earliest read register after the
+# derates at the slow corner
+set derated_lead [expr {[info exists macro_clock_lead_derated] && $macro_clock_lead_derated}]
+proc macro_lead {inst wrapper register_mean} {
+    if {!$::derated_lead} {
+        return [expr {$register_mean - [clock_arrival [get_pins [plain_name $inst]/A_CLK] slow]}]
+    }
+    set macro [clock_arrival [get_pins [plain_name $inst]/A_CLK] slow late]
+    set least ""
+    foreach pin [get_pins $wrapper/dout*/CLK] {
+        set lead [expr {[clock_arrival $pin slow early] - $macro}]
+        if {$least eq "" || $lead < $least} {
+            set least $lead
+        }
+    }
+    return $least
+}
 set register_mean 0.0
 set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
 foreach pin $register_pins {
@@ -67,6 +86,7 @@ foreach {inst old_net} $macro_clocks {
     }
     set net [[[$block findInst [get_full_name $register]] findITerm CLK] getNet]
     set macro_clock [$inst findITerm A_CLK]
+    set ahead ""
     while {1} {
         set input [driver_input $net]
         if {$input eq ""} break
@@ -76,8 +96,11 @@ foreach {inst old_net} $macro_clocks {
         }
         $macro_clock connect $net
         estimate_parasitics -placement
-        set ahead [expr {$register_mean - [clock_arrival [get_pins [plain_name $inst]/A_CLK] slow]}]
+        set ahead [macro_lead $inst $wrapper $register_mean]
         if {$ahead >= $macro_clock_advance} break
+    }
+    if {$derated_lead && ($ahead eq "" || $ahead < $macro_clock_advance)} {
+        error "cts: [plain_name $inst] reaches a lead of $ahead ns on its read registers, short of $macro_clock_advance ns"
     }
 }
 repair_clock_nets

@@ -13,6 +13,80 @@ buffer_ports -inputs -outputs
 # Nothing but the wrapper's register sits on a macro's read data
 set_dont_touch [get_nets -of_objects [get_pins */u_mem/A_DOUT*]]
 
+# Where a configuration sets read_registers_at_pins, each read register is
+# placed and locked in the rows just outside its macro's pin halo, in the
+# order of its pins, before the first placement
+proc place_read_registers {} {
+    global pin_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set pins_north [expr {[$macro getOrient] eq "MX"}]
+        set halo [expr {round($pin_halo * $dbu)}]
+        set edge [expr {$pins_north ? [$box yMax] + $halo : [$box yMin] - $halo}]
+
+        # Rows beside the halo, nearest first
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {$pins_north && [$row_box yMin] >= $edge} {
+                lappend rows [list [expr {[$row_box yMin] - $edge}] $row]
+            } elseif {!$pins_north && [$row_box yMax] <= $edge} {
+                lappend rows [list [expr {$edge - [$row_box yMax]}] $row]
+            }
+        }
+        set rows [lmap item [lsort -integer -index 0 $rows] { lindex $item 1 }]
+
+        # Registers in the order of their pins
+        set registers {}
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend registers [list [[$iterm getBBox] xCenter] [$sink getInst]]
+                }
+            }
+        }
+        set registers [lsort -integer -index 0 $registers]
+
+        # Each register goes where it lands nearest its pin: in pin order, into
+        # whichever of the first rows leaves it closest, west to east in each
+        set cursors [lrepeat [llength $rows] [$box xMin]]
+        foreach item $registers {
+            lassign $item pin_x register
+            set width [[$register getMaster] getWidth]
+            set best ""
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                set row [lindex $rows $index]
+                set row_box [$row getBBox]
+                set site [[$row getSite] getWidth]
+                set x [expr {max([lindex $cursors $index], $pin_x - $width / 2, [$row_box xMin])}]
+                set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+                if {$x + $width > [$row_box xMax]} continue
+                set cost [expr {abs($x + $width / 2 - $pin_x) + abs([$row_box yMin] - $edge)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $x]
+                }
+                if {abs([$row_box yMin] - $edge) > $cost} break
+            }
+            if {$best eq ""} {
+                error "place: no row left for the read registers of [$macro getName]"
+            }
+            lassign $best cost index x
+            set row [lindex $rows $index]
+            $register setOrient [$row getOrient]
+            $register setLocation $x [[$row getBBox] yMin]
+            $register setPlacementStatus LOCKED
+            lset cursors $index [expr {$x + $width}]
+        }
+    }
+}
+if {[info exists read_registers_at_pins] && $read_registers_at_pins} {
+    place_read_registers
+}
+
 # First placement for the chain order
 global_placement -density $place_density -random_seed $place_seed
 

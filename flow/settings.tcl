@@ -89,3 +89,8 @@ set setup_margin 0.0
 
 # Finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# A configuration's own settings, after these
+if {[info exists ::env(PIC_CONFIG_SETTINGS)]} {
+    source $::env(PIC_CONFIG_SETTINGS)
+}
