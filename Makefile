@@ -63,6 +63,14 @@ else
 $(error CONFIG is pic, pic6, pic6_eco1 or pic140, not $(CONFIG))
 endif
 
+# Settings that only pic140 exports, cleared for every other configuration,
+# also in a make started from pic140's
+ifneq ($(CONFIG),pic140)
+PIC_DIE :=
+PIC_CONFIG_SETTINGS :=
+unexport PIC_DIE PIC_CONFIG_SETTINGS
+endif
+
 # The compute clock's period, from the design file's first clock
 PIC_CLK_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
 ifeq ($(PIC_CLK_PERIOD),)

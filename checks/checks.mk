@@ -42,16 +42,17 @@ check-clock-tree:
 # budgets are held to the configuration's row of runs/signoff.csv. An ECO's
 # views must also keep its start's abstract, and pic140's views pic's.
 KEPT_VIEWS := $(if $(START_LAYOUT),$(dir $(START_LAYOUT))handoff,$(if $(ABSTRACT_OF),build/handoff))
-CHECK_VIEWS_OPTIONS ?= $(if $(KEPT_VIEWS),--start $(KEPT_VIEWS))
+# The port budgets take the register clock arrivals of the clock-tree check.
+CHECK_VIEWS_OPTIONS ?= --clock-tree $(PIC_CHECKS_DIR)/clock_tree $(if $(KEPT_VIEWS),--start $(KEPT_VIEWS))
 
 .PHONY: kept-views
 kept-views:
 	$(if $(ABSTRACT_OF),$(MAKE) CONFIG=$(ABSTRACT_OF) handoff)
 
-check-views: $(if $(ABSTRACT_OF),kept-views)
+check-views: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 	$(CHECK_PYTHON) checks/views.py --dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)
 
 # The standard library's unittest, so that no test package is needed
-check-views-faults: $(if $(ABSTRACT_OF),kept-views)
+check-views-faults: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)" \
 	    $(CHECK_PYTHON) checks/test_views.py

@@ -1120,11 +1120,29 @@ def read_spef(path):
 # Views, read once each
 
 class Views:
-    def __init__(self, paths, signoff_csv, config, start=None):
+    def register_arrivals(self):
+        """Earliest and latest register clock arrival by clock, slow corner, or None"""
+        if not self.clock_tree:
+            return None
+        path = os.path.join(self.clock_tree, "clock_tree_slow.txt")
+        if not os.path.isfile(path):
+            raise ViewError(f"{path} not found (make check-clock-tree)")
+        arrivals = {}
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                match = re.match(r"^(\S+) registers: \d+ clock pins, arrival min ([-0-9.]+) max ([-0-9.]+) mean", line)
+                if match:
+                    arrivals[match.group(1)] = {"min": float(match.group(2)), "max": float(match.group(3))}
+        if not arrivals:
+            raise ViewError(f"{path} gives no register arrivals")
+        return arrivals
+
+    def __init__(self, paths, signoff_csv, config, start=None, clock_tree=None):
         self.paths = paths
         self.signoff_csv = signoff_csv
         self.config = config
         self.start = start
+        self.clock_tree = clock_tree
         self.cache = {}
 
     def get(self, key, reader):
@@ -1498,12 +1516,28 @@ def item_port_budgets(views):
             problems.append(f"clock {clock} has no insertion delay arcs in pic_slow.lib to bound the reference pin's latency")
         trees[clock] = tables
 
+    # The reference pins are register clock pins, so where the clock-tree
+    # check's register arrivals are given, they bound the reference pin's
+    # latency more closely than the view's insertion delays, which also
+    # count the memories' clock pins that the tree clocks early
+    arrivals = views.register_arrivals()
+    if arrivals is not None:
+        for delay in sdc["delays"]:
+            if delay["reference"] and not delay["reference"].endswith("/CLK"):
+                problems.append(f"reference pin {delay['reference']} is no register clock pin")
+                break
+        missing = sorted(set(sdc["clocks"]) - set(arrivals))
+        if missing:
+            problems.append(f"the clock-tree report gives no register arrival for {short(missing)}")
+
     # The view's insertion delays carry no derate, so the SDC's is applied here
     def latency(clock, bound, transition):
         if not referenced:
             return 0.0
-        table = trees[clock][bound]
         derate = sdc["derate"]["early" if bound == "min" else "late"]
+        if arrivals is not None:
+            return derate * arrivals[clock][bound]
+        table = trees[clock][bound]
         if transition is None:
             values = [row[0] for row in table.values]
             return derate * (min(values) if bound == "min" else max(values))
@@ -1584,7 +1618,11 @@ def item_port_budgets(views):
             lines.append(f"{clock:8s} {port:14s} {kind:6s} margin {margin:7.3f} ns = {terms}")
     if constant:
         lines.append(f"held constant by set_case_analysis in the func SDC, so without a budget: {short(constant)}")
-    if referenced:
+    if referenced and arrivals is not None:
+        lines.append("latency: the SDC counts from -reference_pin, a register clock pin, so inputs add the latest register "
+                     f"clock arrival of the clock-tree report ({views.clock_tree}) times the late derate "
+                     f"{sdc['derate']['late']:g} and outputs credit the earliest times the early derate {sdc['derate']['early']:g}")
+    elif referenced:
         lines.append("latency: the SDC counts from -reference_pin, so inputs add the largest insertion delay of pic_slow.lib "
                      f"times the late derate {sdc['derate']['late']:g} and outputs credit the smallest times the early derate "
                      f"{sdc['derate']['early']:g}, at the same clock transition")
@@ -1883,6 +1921,8 @@ def arguments(argv=None):
     parser.add_argument("--signoff-csv", default=os.path.join(ROOT, "runs", "signoff.csv"))
     parser.add_argument("--only", help="comma-separated items to run")
     parser.add_argument("--start", help="views of the configuration whose abstract must be kept (an ECO's start, or pic for pic140)")
+    parser.add_argument("--clock-tree", help="folder of the clock-tree check's reports on these views, whose register "
+                                             "arrivals bound the port budgets' reference latency")
     options = parser.parse_args(argv)
     paths = {key: getattr(options, key) or os.path.join(options.dir, name) for key, name in FILES.items()}
     return options, paths
@@ -1890,7 +1930,7 @@ def arguments(argv=None):
 
 def main(argv=None):
     options, paths = arguments(argv)
-    views = Views(paths, options.signoff_csv, options.config, options.start)
+    views = Views(paths, options.signoff_csv, options.config, options.start, options.clock_tree)
     items = ITEMS + ([("abstract-unchanged", item_abstract_unchanged)] if options.start else [])
     selected = items
     if options.only:

@@ -135,6 +135,11 @@ dict for {unit area} $unit_area {
 }
 set band1_height [expr {($band1_cells * ($bands_height * $core_width + $column2) - $band2_cells * $column1) / ($core_width * ($band1_cells + $band2_cells))}]
 set band1_height [expr {round($band1_height * 100.0) / 100.0}]
+# A configuration that keeps another's outline keeps its band split too, and
+# with it the macro rows and the west pins, which follow the bands
+if {[info exists kept_band1_height]} {
+    set band1_height $kept_band1_height
+}
 set band2_height [expr {$bands_height - $band1_height}]
 if {$band1_height < 50.0 || $band2_height < 50.0} {
     error "floorplan: bands of $band1_height and $band2_height um leave no room"

@@ -1,5 +1,10 @@
 # pic140: settings that differ from pic's
 
+# Floorplan
+# pic's outline (PIC_DIE from the Makefile) and pic's band split, so that the
+# macro rows and pins are pic's
+set kept_band1_height 456.64
+
 # Clock tree
 # The SRAM read path binds at 140 MHz, so the macro clock lead is planned on
 # each macro's earliest read register after the derates at the slow corner.
