@@ -34,8 +34,13 @@ def run_check(arguments, only=None):
     return result.returncode, items, result.stdout + result.stderr
 
 
+def shared_arguments(options):
+    return ["--clock-tree", options.clock_tree] if options.clock_tree else []
+
+
 def original_arguments(options, paths):
-    arguments = ["--dir", options.dir, "--config", options.config, "--signoff-csv", options.signoff_csv]
+    arguments = ["--dir", options.dir, "--config", options.config, "--signoff-csv", options.signoff_csv,
+                 *shared_arguments(options)]
     for key, path in paths.items():
         arguments += [f"--{key.replace('_', '-')}", path]
     return arguments
@@ -90,7 +95,8 @@ class DamagedViews(unittest.TestCase):
         try:
             damage(folder)
             code, damaged, output = run_check(["--dir", folder, "--config", self.options.config,
-                                               "--signoff-csv", self.options.signoff_csv], only=item)
+                                               "--signoff-csv", self.options.signoff_csv,
+                                               *shared_arguments(self.options)], only=item)
         finally:
             shutil.rmtree(folder)
         self.assertNotEqual(code, 0, output)

@@ -17,8 +17,17 @@ STATUS.SATURATED, the RTL patch, the gates of the layout script against the
 RTL's rounding (checked exhaustively over the bits that decide a clamp), the
 qualifier, resets, scan insertion, clock leaves, the derived counts and the
 integration notes. It found the gates, qualifier, reset and read path sound.
-Every fix is in PIC specification and plan, PIC ports and registers, the
-integration notes or the ECO's patches.
+Rows G1 to G3 come from a review of the plan's section on the 140 MHz grade
+(pic140), made before design work by a reviewer who had the requirements,
+the plan, the locked limits and pic's run records. Rows F1 to F8 come from a
+review of pic140's floorplan on its synthesized, placed and first routed
+database (trial layout of run 18, before the changes below) by a reviewer
+with no part in the floorplan. It measured the read-register and port
+distances, the macro clock lead on every read register and the macro inputs'
+margins, and found the outline, pins, keep-outs, closed gaps, hold-buffer
+room, macro input setup and port budgets sound. Every fix is in PIC
+specification and plan, PIC ports and registers, the integration notes, the
+ECO's patches or pic140's variant files and settings.
 
 The last column names the testbench run (by its +test name), the run record in
 runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
@@ -269,3 +278,105 @@ runs/).
      - +test=saturation, which fails on RTL copies with the unrounded flag
        or without the I low or Q high clamp (eco/pic6_eco1/04-bench.patch,
        tb/README.rst in the copy).
+   * - G1
+     - The plan registered the products and taps ahead of each
+       accumulate-and-dump, which pic already does, so the loop holds only
+       the 24-bit add and the load clear. tap_q to sum_q had +1.248 ns at
+       115 MHz, about -0.26 ns at 140 MHz, and 7 of the 18 accumulators had
+       less than the 1.506 ns that the grade takes.
+     - high
+     - A faster adder inside the one cycle, as for the NCOs: each accumulate
+       in blocks with looked-ahead carries (variants/pic140/
+       pic_correlator_lane.sv), and prefix adders in both NCOs. A split
+       accumulator with a registered carry is ruled out.
+     - The loop report on pic140's routed netlist at 140 MHz (check-loops,
+       run 18) and make CONFIG=pic140 equiv-variants, which proves each
+       variant equal to pic's module (run 18).
+   * - G2
+     - No area budget on a fixed outline: pic's core and macros leave
+       716,100 to 739,900 um2 of standard cells inside the 54% band, pic has
+       725,511, and the plan let utilization follow the cells.
+     - high
+     - pic140 keeps pic's outline only while its cells fill it within the
+       band, and the floorplan stops otherwise. The die-area goal of pic's
+       outline stands in signoff/pic140.toml until the limits take it.
+     - The cells entering pic140's floorplan (731,624 um2 for pic's RTL in
+       run 17, 732,887 um2 with the variants in run 18, 54.20%), the
+       floorplan check and the die-area goal of run 18.
+   * - G3
+     - A define in the shared RTL would break pic6 ECO 1, whose patch
+       applies by context to the combiner and the canceller, and would edit
+       the frozen design's RTL.
+     - high
+     - rtl/ stays byte-identical. pic140's changes are variant files with
+       pic's module names, named only in designs/pic140.json.
+     - make release (run 19): pic6_eco1's source step applies its patches,
+       and the final DEFs of pic, pic6 and pic6_eco1 equal release 1.2's.
+   * - F1
+     - The first variants left 739,058 um2 of cells at the floorplan, 884
+       um2 under the band's upper edge of 739,941 um2 on pic's core (54.46%),
+       so any later growth would have stopped the floorplan.
+     - medium
+     - The NCO variants keep only the adder terms that a sum reads, which
+       removed 61 idle cells as well: 732,887 um2 (54.20%) with 7,054 um2 to
+       spare. A new outline at 54% would be derived as pic6's was, with the
+       die area as the grade's cost.
+     - The floorplan check and the goals check of run 18.
+   * - F2
+     - The 0.5 ns lead, set on the register mean, left u_code_rep's earliest
+       read register 0.374 ns after the derates, and the SRAM read the
+       design's least slack (+0.260 ns). At the Liberty's largest
+       clock-to-data the read needs 0.458 ns of derated lead.
+     - medium
+     - flow/pic140.tcl sets the lead to at least 0.6 ns on each macro's
+       earliest read register after the slow corner's derates, and the tree
+       stage stops if a macro falls short.
+     - The clock-tree check and sign-off's slack in run 18.
+   * - F3
+     - The 256-word macros' read registers stood 115 to 421 um from their
+       A_DOUT pins (u_raw0), with 54 fF on a read net that repair may not
+       buffer, against the macro's limit of 64 fF.
+     - medium
+     - flow/pic140.tcl places each read register, locked, in the rows
+       outside its macro's pin halo nearest its pin before the first
+       placement.
+     - runs/read_registers.tcl on the final DEF of run 18, and sign-off's
+       electrical check.
+   * - F4
+     - The link and scan port registers are placed by timing, not at their
+       pins: smp_ready's flop stands 1,101 um from its pin and the chain end
+       of scan_out[6] 2,364 um, which leaves the least output margin.
+     - low
+     - None for pic140: every port budget holds with more than 1.1 ns. A
+       region at the west pins would move the placement that pic shares.
+     - Sign-off's port slacks in run 18.
+   * - F5
+     - Neither the SRAM's Liberty view nor its datasheet gives a minimum
+       cycle time, only a 0.4 ns pulse width, and a back-to-back access at
+       7.1429 ns is unchecked.
+     - medium
+     - None possible in this project: it is listed as an unchecked
+       assumption in the README.
+     - Not checked.
+   * - F6
+     - Global routing is left with an overflow of 32 at the north-west
+       corner of u_res0, where row M juts 54 um further west than row B (pic
+       has 6 there).
+     - low
+     - None: the detailed route ends with no violation. In run 18's layout
+       the global route leaves an overflow of 12 at three places.
+     - route_congestion.rpt and the router's violation count of run 18.
+   * - F7
+     - Rows B and M sit 0.06 um lower than pic's, since the band heights are
+       split again from pic140's netlist.
+     - low
+     - None: the macros are internal, and the outline, pins and abstract are
+       pic's.
+     - check-views item abstract-unchanged against pic's views (run 18).
+   * - F8
+     - Placement is timed without the macro clock lead, so the 256 read
+       endpoints show -0.17 ns there and weigh on timing-driven placement.
+     - low
+     - None: the tree applies the lead, and the read registers are now
+       locked at their pins before the first placement.
+     - place_failing.tsv and sign-off's slack in run 18.

@@ -12,8 +12,9 @@ registers.
 
 The block comes in two configurations of the same RTL: pic, with four replica
 lanes, and pic6, with six. Both have the top ``pic`` with the same ports,
-clocks, modes and pin order, so a chip takes either one. This document
-describes pic, and the last section gives what differs in pic6.
+clocks, modes and pin order, so a chip takes either one. pic6_eco1 is pic6
+with a functional ECO, and pic140 is pic closed at 140 MHz. This document
+describes pic, and the last sections give what differs in the others.
 
 
 Hand-off views
@@ -461,3 +462,56 @@ with their inputs tied and their outputs free. An ECO then rewires them on
 Metal1 to Metal5. Spares take about 1% of the core in a block of this size
 and would move the floorplan of a signed-off release, so they belong in the
 next full layout of the block, not in an ECO.
+
+
+140 MHz speed grade (pic140)
+============================
+
+pic140 is pic with its compute clock at 140 MHz (7.1429 ns, 0.2143 ns of
+setup uncertainty), for a chip whose compute clock runs faster than 115 MHz.
+Its function, ports, registers, configuration clock, scan shift rate and port
+budgets in nanoseconds are pic's, and so are its outline, its pins and their
+order, its supply straps and feed points, and its scan chains. It drops into
+the place that a chip's floorplan holds for pic: check-views holds its LEF's
+class, size and pins, its pin-order file and its DEF's outline and pins to
+pic's views (item abstract-unchanged), and check-power-sources finds pic's
+feed points. The LEF's obstructions follow the wiring inside and differ.
+``make CONFIG=pic140 handoff`` builds its views into build/pic140/handoff/,
+with pic's file names.
+
+For the chip, these differ from pic (run 18 in runs/ for pic140, run 10 for
+pic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - pic
+     - pic140
+   * - Compute clock in pic_func.sdc
+     - 8.6957 ns, 0.2609 ns setup uncertainty, handshake bound 8.6957 ns
+     - 7.1429 ns, 0.2143 ns setup uncertainty, handshake bound 7.1429 ns
+   * - Timing views
+     - pic_slow.lib and pic_fast.lib characterized at 115 MHz constraints
+     - written from pic140's layout at 140 MHz; the arcs are the block's own,
+       so they must not be swapped with pic's
+   * - clk insertion, mean register arrival, slow and fast
+     - 1.751 ns and 0.742 ns
+     - RUN18_INSERTION
+   * - Memory clock lead on the register mean, slow
+     - 0.54 to 0.71 ns
+     - RUN18_LEAD
+   * - Power on the workload, typical corner
+     - 36.9 mW at 115 MHz
+     - RUN18_POWER at 140 MHz
+   * - Own IR drop (VDD)
+     - 0.76 mV (0.063%)
+     - RUN18_IR
+
+The chip's compute clock must meet pic140's 140 MHz targets at the block's
+clk pin: the 0.2143 ns of setup uncertainty covers the chip's jitter, and the
+link budgets (3.5 ns in and 3.9 ns out) stay in nanoseconds, so at 140 MHz
+they take a larger share of the period on the chip's side than at 115 MHz.
+A chip that runs pic140 at 115 MHz may use it in place of pic, with more
+margin, but its views were characterized at 140 MHz.

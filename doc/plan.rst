@@ -1038,8 +1038,10 @@ through the tree and the repair rounds, and the single-cycle loops are exactly
 where a faster adder costs least, so the variants below are the plan. The
 pipelined classes, the ports and the crossing need nothing.
 
-The variants and their expected figures, from synthesis of each (runs 17 and
-18), are:
+The variants and their figures are below. The expected slack is the class's
+worst at sign-off's timing of the first trial layout with the variants, and
+the area is synthesis's, against pic's RTL synthesized for 140 MHz (units.tsv
+of runs 17 and 18).
 
 .. list-table::
    :header-rows: 1
@@ -1051,28 +1053,32 @@ The variants and their expected figures, from synthesis of each (runs 17 and
      - Cell area
    * - pic_carrier_nco
      - 32-bit phase add as a Brent-Kung prefix adder (nine carry levels)
-     - +1 ns
-     - about +300 um2 a lane
+     - NCO loops +0.6 to +1.1 ns
+     - with pic_code_nco, -90 to -600 um2 a replica lane against synthesis's
+       own fast sums
    * - pic_code_nco
      - one Brent-Kung adder for the 21 low bits that the stepped and wrapped
        sums share, two blocks with a looked-ahead carry above them for each
        sum, the select on the wrapped sum's sign, and a prefix adder for the
        load-time difference rate - length
-     - +0.5 to +1 ns
-     - about +350 um2 a lane
+     - as above; the load-time difference +0.5 ns
+     - see above
    * - pic_correlator_lane
      - each 24-bit accumulate in blocks of bits 0 to 6, 7 to 13, 14 to 18 and
        19 to 23 with looked-ahead carries into bits 14 and 19
-     - +1 ns
-     - about +150 um2 an accumulator
+     - accumulators +1.3 to +1.5 ns
+     - +760 to +990 um2 a correlator lane with its two NCOs, about 150 um2 an
+       accumulator
 
 Synthesis folds a written-out prefix tree back into a carry chain wherever its
-own estimate shows slack, and that estimate is looser than the layout, so the
-inner terms of each adder are kept by attribute. Each variant keeps pic's
-registers, names and cycle behaviour, and ``make CONFIG=pic140 equiv-variants``
-proves it equal to pic's module register by register. No variant changes
-cycle behaviour, so none rests on the testbench alone. The raw-to-residual
-latency stays at 10 cycles, and no stage was added.
+own estimate shows slack, and that estimate is looser than the layout, so each
+prefix node's generate term is kept by attribute, up to the last carry that a
+sum reads. The first variants kept every term, including pass-through and
+unused ones, which left 61 cells driving nothing and 6,171 um2 more area.
+Each variant keeps pic's registers, names and cycle behaviour, and ``make
+CONFIG=pic140 equiv-variants`` proves it equal to pic's module register by
+register. No variant changes cycle behaviour, so none rests on the testbench
+alone. The raw-to-residual latency stays at 10 cycles, and no stage was added.
 
 SRAM clock and read data
 ------------------------
@@ -1115,31 +1121,42 @@ load and slew, 6.38 ns rising and 6.27 ns falling for 512 x 32 bits and 6.42 ns
 rising for 512 x 64, is 6.74 ns with the 5% late derate, and the
 read register's scan flop needs 0.335 ns of setup at the slow corner, against
 7.1429 - 0.2143 = 6.93 ns. With no clock lead the read misses by about 0.17 ns
-at placement (trial layout), so the lead is part of the clock plan. It stays
-pic's planned figure, set before the tree is built: flow/cts.tcl moves each
-macro's clock pin up the tree until it is at least 0.5 ns ahead of the
-register mean at the slow corner (macro_clock_advance in flow/settings.tcl).
-After the derates on the unshared clock paths that lead is 0.41 to 0.55 ns on
-the macro's own read register at the slow corner and 0.13 to 0.22 ns at the
-fast one (cts_macro_clock.txt of the trial layouts), which leaves the read
-+0.2 to +0.3 ns. A larger lead would take from the macro inputs' setup, which
-has more than 4 ns, and help their hold, but the read needs no more. The read
-registers stay in the SRAM wrappers, beside the pins, as in pic. The
-clock-tree check reports the lead apart from the register skew, both plain
-and on the read register after derates, with the setup and hold margin of
-every memory input at both corners.
+at placement, and at the Liberty's largest clock-to-data entry (7.06 ns
+derated) it needs 0.46 ns of lead after the derates, so the lead is part of
+the clock plan. pic's lead of 0.5 ns on the register mean came to only 0.37 ns
+after the derates on u_code_rep's earliest read register in the first trial
+layout (row F2 of doc/design_review.rst). pic140's planned lead is therefore
+set after the derates: flow/cts.tcl hangs each macro's clock pin on the tree,
+before the tree is repaired and timed, at the first point up the tree that
+clocks it at least 0.6 ns ahead of its earliest read register at the slow
+corner, with the early derate on the register's unshared clock path and the
+late one on the macro's, and stops if none does (flow/pic140.tcl). That leaves
+the read about 0.15 ns over the worst Liberty entry. A larger lead takes only
+from the macro inputs' setup, which has more than 4 ns, and helps their hold.
+The tree's steps are coarse, so the leads come out between 0.6 and 0.95 ns
+after the derates, and repair of the clock nets may move them by a few
+picoseconds; the clock-tree check reports them as built, apart from the
+register skew, with the setup and hold margin of every memory input at both
+corners (runs/18-clock-tree.txt).
+
+The read registers stay in the SRAM wrappers, and flow/pic140.tcl has the
+placement lock each one, before the first global placement, in the rows
+outside its macro's 20 um pin halo nearest its A_DOUT pin. In pic the
+256-word macros' read registers were placed by timing alone and stood up to
+421 um from their pins, with 54 fF on a read net that repair may not buffer.
 
 Area and outline
 ----------------
 
-pic's core and macros leave 716,100 to 739,900 um2 of standard cells inside
+pic's core and macros leave 716,100 to 739,941 um2 of standard cells inside
 the 54% band (plus or minus 0.5%) at the floorplan. pic has 725,511. Synthesis
 of pic's RTL for 140 MHz gives 731,624 um2 at the floorplan (54.15%), and with
-the three variants 739,058 um2 (54.46%), so pic140 keeps pic's outline,
-1,407.15 x 1,829.295 um, with 842 um2 to spare. The flow takes pic's outline
-from the Makefile (PIC_DIE) and stops at the floorplan when the cells fall
-outside the band, so any later growth moves pic140 to an outline of its own at
-54%, with pic's pin order, as pic6 did. The band counts the cells that enter
-the floorplan. Scan flops, the tree, repair buffers and hold buffers come
-later in every configuration, and their area is recorded against pic's at
-sign-off (README).
+the three variants 732,887 um2 (54.20%), so pic140 keeps pic's outline,
+1,407.15 x 1,829.295 um, with 7,054 um2 to spare. It keeps pic's band split
+too (flow/pic140.tcl), so the macro rows and the pins, which follow the
+bands, are pic's. The flow takes pic's outline from the Makefile (PIC_DIE) and
+stops at the floorplan when the cells fall outside the band, so any later
+growth moves pic140 to an outline of its own at 54%, with pic's pin order, as
+pic6 did. The band counts the cells that enter the floorplan. Scan flops, the
+tree, repair buffers and hold buffers come later in every configuration, and
+their area is recorded against pic's at sign-off (README).

@@ -50,6 +50,16 @@ proc driver_input {net} {
     return ""
 }
 
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # The lead is taken on the register mean, or where a configuration sets
 # macro_clock_lead_derated, on the macro's earliest read register after the
 # derates at the slow corner
@@ -91,6 +101,8 @@ foreach {inst old_net} $macro_clocks {
         set input [driver_input $net]
         if {$input eq ""} break
         set net [$input getNet]
+        # A net whose driver is at the fanout limit is passed for the next one up
+        if {[sink_count $net] >= $clock_max_fanout} continue
         if {[$macro_clock getNet] ne "NULL"} {
             $macro_clock disconnect
         }

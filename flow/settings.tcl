@@ -82,6 +82,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set macro_clock_advance 0.5
+set clock_max_fanout 8
 
 # Repair
 set hold_margin 0.1
