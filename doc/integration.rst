@@ -493,21 +493,22 @@ pic):
      - 8.6957 ns, 0.2609 ns setup uncertainty, handshake bound 8.6957 ns
      - 7.1429 ns, 0.2143 ns setup uncertainty, handshake bound 7.1429 ns
    * - Timing views
-     - pic_slow.lib and pic_fast.lib characterized at 115 MHz constraints
-     - written from pic140's layout at 140 MHz; the arcs are the block's own,
-       so they must not be swapped with pic's
+     - pic_slow.lib and pic_fast.lib of pic's layout
+     - those of pic140's layout, whose arcs differ (faster loop adders,
+       memories clocked earlier, read registers at the pins), so the two sets
+       must not be mixed
    * - clk insertion, mean register arrival, slow and fast
      - 1.751 ns and 0.742 ns
-     - RUN18_INSERTION
+     - 1.854 ns and 0.825 ns, 9,189 register pins
    * - Memory clock lead on the register mean, slow
      - 0.54 to 0.71 ns
-     - RUN18_LEAD
+     - 0.82 to 1.23 ns, planned as at least 0.6 ns after derates on each memory's earliest read register
    * - Power on the workload, typical corner
      - 36.9 mW at 115 MHz
-     - RUN18_POWER at 140 MHz
+     - 45.1 mW at 140 MHz
    * - Own IR drop (VDD)
      - 0.76 mV (0.063%)
-     - RUN18_IR
+     - 1.08 mV (0.090%)
 
 The chip's compute clock must meet pic140's 140 MHz targets at the block's
 clk pin: the 0.2143 ns of setup uncertainty covers the chip's jitter, and the

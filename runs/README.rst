@@ -174,6 +174,25 @@ last pass.
      - 0
      - 0
      - 968,530, 1,113,560, 1,114,016
+   * - 17 pic140 budget: pic's run 10 layout timed at 140 MHz; pic's RTL
+       synthesized and laid out for 140 MHz
+     - b66cff8
+     - sign-off timing only
+     - -0.475 (run 10 layout), +0.031 (trial layout)
+     - -12.68, 0
+     - +0.052, +0.074
+     - not recorded
+     - not run
+     - 731,624 at the floorplan (trial)
+   * - 18 pic140, whole sign-off with --record
+     - 1ec750f
+     - sign-off PASS, own checks pass
+     - +0.659
+     - 0
+     - +0.085
+     - 12
+     - 0
+     - 998,947
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -198,4 +217,12 @@ pic.png is the routed layout of runs 10 and 11 and pic6.png that of run 13,
 both drawn small without the signal wires by flow/picture.tcl (make
 picture), and place_congestion.png the congestion map after placement of run
 10's build. signoff.csv holds the main figures of run 10 (rows pic), run 13 (rows
-pic6) and run 15 (rows pic6_eco1), recorded by sign-off.
+pic6), run 15 (rows pic6_eco1) and run 18 (rows pic140), recorded by
+sign-off. For the 140 MHz grade pic140, 17-budget.rst is the timing budget
+(17-budget-classes.txt, written by budget/classes.py from the tables of
+budget/synth_paths.tcl and sign-off, and 17-sram-liberty.txt, written by
+budget/sram_lib.py; budget/pic_run10_at140.toml is the sign-off configuration
+that timed pic's run 10 layout at 140 MHz), and 18-pic140-signoff.rst the
+layout and sign-off, with the same set of files as run 10 and
+18-classes.txt (before and after by class) and 18-read-registers.txt (written
+by read_registers.tcl). pic140.png is the layout of run 18.

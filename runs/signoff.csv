@@ -15,6 +15,22 @@ pic,setup_slack_ns,1.03133
 pic,synth_cells,36058
 pic,timed_endpoints,40386
 pic,wire_length_um,2.67903e+06
+pic140,bench_block_interval,4213
+pic140,bench_workload_end_ns,333122
+pic140,bench_workload_start_ns,78732
+pic140,cell_area_um2,998947
+pic140,core_area_um2,2.38268e+06
+pic140,die_area_um2,2.57409e+06
+pic140,excepted_endpoints,688
+pic140,exceptions,8
+pic140,hold_slack_ns,0.084557
+pic140,max_delays_ns,57.1429
+pic140,period_ns,7.1429
+pic140,power_mw,45.0801
+pic140,setup_slack_ns,0.658535
+pic140,synth_cells,37004
+pic140,timed_endpoints,40386
+pic140,wire_length_um,2.72189e+06
 pic6,bench_block_interval,4218
 pic6,bench_workload_end_ns,401334
 pic6,bench_workload_start_ns,91432

@@ -3,7 +3,8 @@
 the fast corner of a sign-off run, from the path tables that sign-off writes.
 
 usage: runs/worst_paths.py [--config NAME] [SIGNOFF_OUT] > runs/NN-worst-paths.txt
-(NAME pic, pic6 or pic6_eco1, default pic; SIGNOFF_OUT default build/signoff/NAME)
+(NAME a sign-off configuration such as pic or pic140, default pic; SIGNOFF_OUT
+default build/signoff/NAME)
 """
 
 import argparse
@@ -39,7 +40,7 @@ def ends(folder, delay, check):
 
 def main():
     parser = argparse.ArgumentParser(description="Ten worst setup and hold endpoints of a sign-off run.")
-    parser.add_argument("--config", default="pic", help="sign-off configuration, pic, pic6 or pic6_eco1")
+    parser.add_argument("--config", default="pic", help="sign-off configuration, such as pic or pic140")
     parser.add_argument("out", nargs="?", help="sign-off output folder (default build/signoff/CONFIG)")
     options = parser.parse_args()
     out = Path(options.out or f"build/signoff/{options.config}")
