@@ -1160,3 +1160,7 @@ growth moves pic140 to an outline of its own at 54%, with pic's pin order, as
 pic6 did. The band counts the cells that enter the floorplan. Scan flops, the
 tree, repair buffers and hold buffers come later in every configuration, and
 their area is recorded against pic's at sign-off (README).
+
+pic140's RTL is frozen at commit fd66f12, the last change to its variant
+files. Its die-area goal, pic's outline at most 2,574,100 um2, stands in
+signoff/pic140.toml until the locked limits take it.
