@@ -1161,6 +1161,9 @@ pic6 did. The band counts the cells that enter the floorplan. Scan flops, the
 tree, repair buffers and hold buffers come later in every configuration, and
 their area is recorded against pic's at sign-off (README).
 
+Synthesis counts 37,010 cells for pic140 including the six macros, and
+sign-off 37,004 standard cells (run 18), against pic's 36,064 and 36,058.
+
 pic140's RTL is frozen at commit fd66f12, the last change to its variant
 files. Its die-area goal, pic's outline at most 2,574,100 um2, stands in
 signoff/pic140.toml until the locked limits take it.
