@@ -193,6 +193,16 @@ last pass.
      - 12
      - 0
      - 998,947
+   * - 19 release 1.3, clean checkout, make release (pic, pic6, pic6_eco1,
+       pic140)
+     - 8ed6717
+     - sign-off --release, PASS for all four, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1), +0.659 (pic140)
+     - 0
+     - +0.052, +0.059, +0.061, +0.085
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016, 998,947
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -225,4 +235,5 @@ budget/sram_lib.py; budget/pic_run10_at140.toml is the sign-off configuration
 that timed pic's run 10 layout at 140 MHz), and 18-pic140-signoff.rst the
 layout and sign-off, with the same set of files as run 10 and
 18-classes.txt (before and after by class) and 18-read-registers.txt (written
-by read_registers.tcl). pic140.png is the layout of run 18.
+by read_registers.tcl). pic140.png is the layout of run 18. 19-release.rst
+is release 1.3, with 19-release-excerpt.txt.
