@@ -161,18 +161,18 @@
  
  Surviving mutants
  -----------------
-@@ -231,7 +351,10 @@
- Sign-off draws 30 mutants over all modules and 20 in control logic. Both configurations catch 27 of 30
- and 17 of 20, and the same five faults survive in each. The numbers below are the draw numbers of the
- ``--only design,bench,coverage,mutants`` runs with the default seed. The reasons are given in the
--weaknesses above.
-+weaknesses above. The bench of pic6 ECO 1 also caught 27 of 30 and 17 of 20 in
-+``signoff run signoff/pic6_eco1.toml --only bench,coverage,mutants``, with the same five faults under
-+the same draw numbers as pic6 (the ``pic_canceller.sv`` line is 280 in the patched copy). No mutant of
-+that draw fell in the new logic.
+@@ -232,7 +352,10 @@
+ 17 of 20, and the same five faults survive in each. pic140, whose variant files change the draw,
+ catches 26 of 30 and 16 of 20 (run 18): the same five survive, and two more. The numbers below are
+ the draw numbers of the ``--only design,bench,coverage,mutants`` runs with the default seed (run 18
+-for pic140). The reasons are given in the weaknesses above and in the table.
++for pic140). The reasons are given in the weaknesses above and in the table. The bench of pic6 ECO 1
++also caught 27 of 30 and 17 of 20 in ``signoff run signoff/pic6_eco1.toml --only bench,coverage,mutants``,
++with the same five faults under the same draw numbers as pic6 (the ``pic_canceller.sv`` line is 280 in
++the patched copy). No mutant of that draw fell in the new logic.
  
- ===================================================== =========== =========== ==========================================
- Mutant                                                pic         pic6        Reason
+ ===================================================== =========== =========== =========== ==========================================
+ Mutant                                                pic         pic6        pic140      Reason
 --- a/tb/pic_tb.sv
 +++ b/tb/pic_tb.sv
 @@ -26,6 +26,10 @@
