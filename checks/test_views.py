@@ -178,6 +178,13 @@ class DamagedViews(unittest.TestCase):
             replace_file(folder, "pic_func.sdc", "source /opt/signoff/sdc.tcl\n" + text)
         self.assert_detected("sdc-func", damage, "sources /opt/signoff/sdc.tcl")
 
+    def test_sdc_sets_a_port_driver(self):
+        text = self.read_original("sdc_func")
+
+        def damage(folder):
+            replace_file(folder, "pic_func.sdc", text + "set_driving_cell -lib_cell sg13g2_buf_8 -pin {X} [get_ports {clk}]\n")
+        self.assert_detected("sdc-func", damage, "set_driving_cell sets a port driver")
+
 
 # Runner for make: every test must run and pass, and a skip counts as a failure
 def main():

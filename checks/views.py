@@ -700,6 +700,8 @@ SDC_COMMANDS = {
     "set_sense", "set_ideal_network", "set_data_check", "set_min_pulse_width", "set_logic_zero",
     "set_logic_one", "set_logic_dc", "set_port_fanout_number", "set_fanout_load", "set_resistance",
 }
+# Port drivers, which a view leaves to the chip
+PORT_DRIVERS = {"set_driving_cell", "set_input_transition"}
 QUERY_COMMANDS = {
     "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
     "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design",
@@ -951,7 +953,11 @@ def read_sdc(path, verilog, mode):
             if word.kind == "command":
                 objects(word, line)
 
-        if name == "current_design":
+        if name in PORT_DRIVERS:
+            # The chip gives the drivers; the session that wrote the SDC also
+            # wrote the timing views, whose arcs would then count them
+            problems.append(f"line {line}: {name} sets a port driver, which is the chip's")
+        elif name == "current_design":
             if [w.text for w in positionals] != [DESIGN]:
                 problems.append(f"line {line}: current_design is not {DESIGN}")
         elif name == "set_units":

@@ -47,7 +47,10 @@ read_verilog $views_dir/pic.v
 link_design pic
 read_spef $views_dir/pic_$corner.spef
 
-# Constraints without the project's port drivers, which are the chip's
+# Constraints without the project's port drivers, which are the chip's: the
+# timing model would count a driver into every arc of the view, the clock
+# port's into each setup, hold and clock-to-output arc
+set ::env(PIC_VIEW_CORNER) $corner
 set PIC_MODE [expr {$step eq "shift" ? "shift" : "func"}]
 set clock_tree_built 1
 read_sdc $::env(PIC_SDC)
