@@ -94,7 +94,16 @@ The two SDC files are written by the timer from constraints/pic.sdc on the
 final layout and need none of the project's scripts. Port delays carry a
 ``-reference_pin``, a register clock pin at the mean register clock arrival,
 so that they count from the same point as the port budgets. Port drivers are
-left out, since they are the chip's.
+left out, since they are the chip's: the session that writes each corner's
+Liberty view and the SDC files reads constraints/pic.sdc without its
+set_driving_cell lines, and the views check fails an SDC that sets a driver
+or an input transition. The timing model counts a driver on a port into every
+arc of that port, so views written with the project's drivers (those of
+releases 1.0 to 1.2 and of run 19, before commit e2bb60b) gave each
+clock-to-output and insertion-delay arc 0.07 to 0.11 ns more at the slow
+corner and 0.02 to 0.03 ns more at the fast one, and hold arcs up to 0.36 ns
+less at the slow corner, which would hide hold misses at the chip (run 20,
+runs/20-views-drivers.rst).
 
 
 Timing the block at the chip
@@ -126,7 +135,8 @@ The block can be timed flat or by its Liberty views.
 
 In the Liberty views, setup and hold at the inputs and clock-to-output at the
 outputs count from the clk and cfg_clk pins and include the block's own clock
-tree. The insertion delay of each tree stands in min_clock_tree_path and
+tree, with no driver ahead of the pins: the chip's timer adds its own. The
+insertion delay of each tree stands in min_clock_tree_path and
 max_clock_tree_path, so the chip's tree can balance its registers at the
 block's ports against the block's registers.
 

@@ -203,6 +203,16 @@ last pass.
      - 0
      - 0
      - 968,530, 1,113,560, 1,114,016, 998,947
+   * - 20 hand-off views written without the port drivers, all four
+       configurations, views check and its fault tests
+     - e2bb60b
+     - hand-off views, views check PASS on all four, 8 of 8 fault tests
+     - unchanged (layouts of runs 10, 13, 15, 18)
+     - 0
+     - unchanged
+     - not run
+     - not run
+     - unchanged
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -236,4 +246,7 @@ that timed pic's run 10 layout at 140 MHz), and 18-pic140-signoff.rst the
 layout and sign-off, with the same set of files as run 10 and
 18-classes.txt (before and after by class) and 18-read-registers.txt (written
 by read_registers.tcl). pic140.png is the layout of run 18. 19-release.rst
-is release 1.3, with 19-release-excerpt.txt.
+is the first release run of 1.3, with 19-release-excerpt.txt, whose views
+still counted the port drivers. 20-views-drivers.rst is the hand-off views
+written without them, with 20-views-check.txt and 20-views-compare.txt
+(written by views/compare_views.py).
