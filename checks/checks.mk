@@ -56,3 +56,26 @@ check-views: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 check-views-faults: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)" \
 	    $(CHECK_PYTHON) checks/test_views.py
+
+# Register-port reads of both code memories while the lanes fetch, on the
+# configuration's RTL, and the same bench on a copy whose register port
+# acknowledges a code access at once (the mutant of memory_done that
+# sign-off's locked bench does not see), where its data check must fail.
+# Run by CI; make checks, signoff and release do not run them.
+CODE_WAIT_OPTIONS = --period $(PIC_CLK_PERIOD) --defines +define+PIC_REPLICA_LANES=$(LANES)
+CODE_WAIT_FAULT_DIR = $(PIC_CHECKS_DIR)/code_wait_fault_rtl
+CODE_WAIT_LINE := assign memory_done = host_done | window_done;
+CODE_WAIT_DAMAGE := assign memory_done = host_done | !window_done;
+
+.PHONY: check-code-wait check-code-wait-fault
+check-code-wait: $(RTL_LIST)
+	$(CHECK_PYTHON) checks/code_wait $(RTL_LIST) $(CODE_WAIT_OPTIONS)
+
+check-code-wait-fault: $(RTL_LIST)
+	rm -rf $(CODE_WAIT_FAULT_DIR); mkdir -p $(CODE_WAIT_FAULT_DIR)
+	regs=$$(grep 'pic_regs\.sv$$' $(RTL_LIST)); \
+	[ "$$(grep -cF '$(CODE_WAIT_LINE)' "$$regs")" = 1 ] || { echo "code_wait: FAIL '$(CODE_WAIT_LINE)' is not once in $$regs"; exit 1; }; \
+	sed 's/$(CODE_WAIT_LINE)/$(CODE_WAIT_DAMAGE)/' "$$regs" > $(CODE_WAIT_FAULT_DIR)/pic_regs.sv; \
+	sed "s#^$$regs\$$#$(CODE_WAIT_FAULT_DIR)/pic_regs.sv#" $(RTL_LIST) > $(CODE_WAIT_FAULT_DIR)/files.f; \
+	grep -qxF '$(CODE_WAIT_FAULT_DIR)/pic_regs.sv' $(CODE_WAIT_FAULT_DIR)/files.f || { echo "code_wait: FAIL the damaged copy is not in the file list"; exit 1; }
+	$(CHECK_PYTHON) checks/code_wait $(CODE_WAIT_FAULT_DIR)/files.f $(CODE_WAIT_OPTIONS) --expect-fail --work code_wait_fault

@@ -28,8 +28,10 @@ def work_dir(check):
     return path
 
 
-def simulate(check, work, top, words, timeout_s):
-    """Run the simulator through the command line in tools/ and return the bench's output."""
+def simulate(check, work, top, words, timeout_s, allow_exit_code=False):
+    """Run the simulator through the command line in tools/ and return the bench's output.
+    With allow_exit_code, a run that ends with an error exit (such as failed assertions in
+    a damaged copy of the RTL) still returns its output, for a bench that must fail."""
     command = os.environ.get("CHECK_SIM", os.path.join(ROOT, "tools", "sim_checks.sh"))
     log = os.path.join(work, "sim.log")
     try:
@@ -39,7 +41,7 @@ def simulate(check, work, top, words, timeout_s):
     except OSError as error:
         fail(check, f"simulator command {command} could not start: {error}")
     text = open(log, errors="replace").read() if os.path.isfile(log) else ""
-    if result.returncode != 0:
+    if result.returncode != 0 and not allow_exit_code:
         fail(check, f"simulation ended with exit code {result.returncode}, see {log}")
     return text, log
 
