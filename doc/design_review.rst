@@ -310,8 +310,10 @@ runs/).
      - high
      - rtl/ stays byte-identical. pic140's changes are variant files with
        pic's module names, named only in designs/pic140.json.
-     - make release (run 19): pic6_eco1's source step applies its patches,
-       and the final DEFs of pic, pic6 and pic6_eco1 equal release 1.2's.
+     - make release (runs 19 and 21): pic6_eco1's source step applies its
+       patches, and the final DEFs of pic, pic6 and pic6_eco1 equal release
+       1.2's. Run 21 followed a refresh of the bench patch's README hunk,
+       which a later edit of tb/README.rst had left without a match.
    * - F1
      - The first variants left 739,058 um2 of cells at the floorplan, 884
        um2 under the band's upper edge of 739,941 um2 on pic's core (54.46%),

@@ -213,6 +213,16 @@ last pass.
      - not run
      - not run
      - unchanged
+   * - 21 release 1.3, clean checkout, make release (pic, pic6, pic6_eco1,
+       pic140), after the bench patch and the views were mended
+     - 3eab66c
+     - sign-off --release, PASS for all four, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1), +0.659 (pic140)
+     - 0
+     - +0.052, +0.059, +0.061, +0.085
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016, 998,947
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -249,4 +259,5 @@ by read_registers.tcl). pic140.png is the layout of run 18. 19-release.rst
 is the first release run of 1.3, with 19-release-excerpt.txt, whose views
 still counted the port drivers. 20-views-drivers.rst is the hand-off views
 written without them, with 20-views-check.txt and 20-views-compare.txt
-(written by views/compare_views.py).
+(written by views/compare_views.py). 21-release.rst is release 1.3 as made
+again from 3eab66c, with 21-release-excerpt.txt.
