@@ -223,6 +223,15 @@ last pass.
      - 0
      - 0
      - 968,530, 1,113,560, 1,114,016, 998,947
+   * - 22 code-read bench and its fault run, in CI, all four configurations
+     - 0abee61
+     - RTL simulation, PASS on each; the damaged copy fails its data check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -260,4 +269,5 @@ is the first release run of 1.3, with 19-release-excerpt.txt, whose views
 still counted the port drivers. 20-views-drivers.rst is the hand-off views
 written without them, with 20-views-check.txt and 20-views-compare.txt
 (written by views/compare_views.py). 21-release.rst is release 1.3 as made
-again from 3eab66c, with 21-release-excerpt.txt.
+again from 3eab66c, with 21-release-excerpt.txt. 22-code-wait.txt is the
+code-read bench's output in CI.
