@@ -1165,5 +1165,6 @@ Synthesis counts 37,010 cells for pic140 including the six macros, and
 sign-off 37,004 standard cells (run 18), against pic's 36,064 and 36,058.
 
 pic140's RTL is frozen at commit fd66f12, the last change to its variant
-files. Its die-area goal, pic's outline at most 2,574,100 um2, stands in
-signoff/pic140.toml until the locked limits take it.
+files. Its die-area goal, pic's outline at most 2,574,100 um2, stands in the
+locked signoff/pic140.limits.toml, which took it at the grade's RTL freeze;
+signoff/pic140.toml no longer repeats it.

@@ -1,5 +1,5 @@
 # PIC, 140 MHz speed grade: the specification's limits for the flat block
-# at four replica lanes; the outline joins them at the grade's RTL freeze
+# at four replica lanes
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -76,3 +76,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_block_interval"    # FIGURE block_interval from the workload run
 max = 4300
+
+# Outline at the grade's RTL freeze: pic's, W x 1.3 W at 54% starting
+# utilization, 1,407.15 x 1,829.295 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 2574100

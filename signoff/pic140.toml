@@ -73,9 +73,3 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held by the compute side while ack_level is high; the configuration side takes it only after its synchronized acknowledge"
-
-# pic's outline, which the grade keeps while its cells fit the band; the
-# limits take this goal at the grade's RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 2574100
