@@ -16,7 +16,7 @@
 # The compute clock's period comes from the configuration's design file and
 # reaches the constraints as PIC_CLK_PERIOD.
 
-CONFIGS := pic pic6 pic6_eco1 pic140
+CONFIGS := pic pic6 pic6_eco1 pic140 picb picb_eco1
 BOTH_GOALS := all handoff views checks signoff release
 
 ifeq ($(CONFIG),)
@@ -59,13 +59,30 @@ export PIC_DIE := 1407.15 1829.295
 ABSTRACT_OF := pic
 # Its own layout settings on top of pic's
 export PIC_CONFIG_SETTINGS := flow/pic140.tcl
+else ifeq ($(CONFIG),picb)
+LANES := 4
+BUILD := build/picb
+DESIGN := designs/picb.json
+# pic's outline, pins and band split, with spare-cell clusters placed in it
+export PIC_DIE := 1407.15 1829.295
+ABSTRACT_OF := pic
+export PIC_CONFIG_SETTINGS := flow/picb.tcl
+else ifeq ($(CONFIG),picb_eco1)
+LANES := 4
+BUILD := build/picb_eco1
+DESIGN := designs/picb_eco1.json
+ECO_DIR := eco/picb_eco1
+START_CONFIG := picb
+START_LAYOUT := build/picb/layout
+# Its patches change the register map in doc/interface.rst too
+ECO_SOURCES := rtl tb model tests doc
 else
-$(error CONFIG is pic, pic6, pic6_eco1 or pic140, not $(CONFIG))
+$(error CONFIG is pic, pic6, pic6_eco1, pic140, picb or picb_eco1, not $(CONFIG))
 endif
 
-# Settings that only pic140 exports, cleared for every other configuration,
-# also in a make started from pic140's
-ifneq ($(CONFIG),pic140)
+# Settings that only pic140 and picb export, cleared for every other
+# configuration, also in a make started from theirs
+ifeq ($(filter pic140 picb,$(CONFIG)),)
 PIC_DIE :=
 PIC_CONFIG_SETTINGS :=
 unexport PIC_DIE PIC_CONFIG_SETTINGS
@@ -100,7 +117,8 @@ RTL_FILES = $(STAMPS)/source
 endif
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS)
+SPARE_FILES := $(if $(filter picb,$(CONFIG)),flow/spares.tcl flow/spare_clusters.txt)
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS) $(SPARE_FILES)
 
 include checks/checks.mk
 
@@ -123,14 +141,15 @@ endef
 ifneq ($(ECO_DIR),)
 .PHONY: source
 source: $(RTL_LIST)
-SOURCE_FILES = $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
+ECO_SOURCES ?= rtl tb model tests
+SOURCE_FILES = $(shell find $(ECO_SOURCES) -type f -not -name '*.pyc' | sort)
 
 $(STAMPS)/source: $(SOURCE_FILES) $(sort $(wildcard $(ECO_DIR)/*.patch)) FORCE
 	$(call stamp,)
 
 $(RTL_LIST): $(STAMPS)/source
 	@rm -rf $(SOURCE); mkdir -p $(SOURCE)
-	cp -r rtl tb model tests $(SOURCE)/
+	cp -r $(ECO_SOURCES) $(SOURCE)/
 	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
 	    echo "patch $$patch"; patch -d $(SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done

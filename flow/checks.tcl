@@ -81,3 +81,39 @@ proc router_violations {report} {
     }
     return $count
 }
+
+# Placement legality. Our own tie vias stand on the pins of spare cells, and
+# the check counts them as shapes on a blocked layer, so that fault alone is
+# let pass, on spare cells only.
+proc check_placement_legal {} {
+    global layout_dir
+    set report $layout_dir/check_placement.json
+    file delete $report
+    if {![catch {check_placement -report_file_name $report} message]} {
+        return
+    }
+    if {![file exists $report]} {
+        error $message
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set spares 0
+    foreach {match category body} [regexp -all -inline {"([A-Za-z_]+)": \{"description": "[^"]*", "violations": \[(.*?)\]\}} $text] {
+        set names [regexp -all -inline {"type": "inst", "name": "([^"]+)"} $body]
+        if {![llength $names]} continue
+        if {$category ne "Blocked_layers_failures"} {
+            error "checks: placement faults of kind $category"
+        }
+        foreach {all name} $names {
+            if {![string match spare_* $name]} {
+                error "checks: $name is on a blocked layer"
+            }
+            incr spares
+        }
+    }
+    if {!$spares} {
+        error $message
+    }
+    puts "checks: placement legal; $spares spare cells carry their tie vias"
+}

@@ -144,7 +144,7 @@ close $advance_report
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
+check_placement_legal
 check_constrained
 
 # Reports

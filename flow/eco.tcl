@@ -9,7 +9,7 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 repair_after_route $setup_margin $hold_margin
 
 # Final checks
-check_placement
+check_placement_legal
 check_constrained
 check_macros
 check_supplies

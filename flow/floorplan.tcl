@@ -7,6 +7,13 @@ source [file join $flow_dir scan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare-cell clusters of a configuration that has them, so that they count
+# in the starting utilization
+if {[info exists spare_plan]} {
+    source [file join $flow_dir spares.tcl]
+    create_spare_clusters $spare_plan
+}
+
 # Areas of the netlist entering the floorplan
 set macro_area 0.0
 set cell_area 0.0
@@ -246,6 +253,28 @@ close $synchronizers
 
 source [file join $flow_dir pdn.tcl]
 source [file join $flow_dir io.tcl]
+
+# Spare clusters placed and locked clear of the straps, inputs tied
+if {[info exists spare_plan]} {
+    set spare_sites [place_spare_clusters]
+    draw_tie_wiring
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    set figures [open $layout_dir/spares_floorplan.txt w]
+    puts $figures "spare cells, um2\t[format %.1f $spare_area]"
+    puts $figures "standard cells without spares, um2\t[format %.1f [expr {$cell_area - $spare_area}]]"
+    puts $figures "starting utilization without spares\t[format %.4f [expr {($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}]]"
+    puts $figures "starting utilization with spares\t[format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+    foreach site $spare_sites {
+        puts $figures "cluster [lindex $site 0]\t[format {%.2f %.2f} [lindex $site 1] [lindex $site 2]]"
+    }
+    close $figures
+}
 
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def

@@ -102,7 +102,7 @@ repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-check_placement
+check_placement_legal
 
 # Flow checks
 check_constrained

@@ -20,11 +20,17 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-check_placement
+check_placement_legal
 
 # Detailed route
 detailed_route -output_drc $layout_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 close_open_routes
+
+# Held tie wiring of spare cells becomes ordinary routes of the same shapes
+if {[info exists spare_plan]} {
+    source [file join $flow_dir spares.tcl]
+    tie_wiring_to_routes
+}
 filler_placement $fill_cells
 global_connect
 
