@@ -110,14 +110,40 @@ proc create_spare_clusters {plan_file} {
 }
 
 # Placement: each cluster in one row, cells a site apart, in the free row
-# nearest its planned corner, clear of macros, keep-outs and the trunks of
-# the clusters in the rows beside it
+# nearest its planned corner, clear of macros, keep-outs and the trunks of the
+# clusters in the rows beside it. A cluster also stays between two TopMetal1
+# straps, since its tie trunks run on the rails, where the straps' via stacks
+# have their Metal2 pads.
+proc spare_strap_spans {margin} {
+    global strap_layer
+    set spans {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+                lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            }
+        }
+    }
+    return $spans
+}
+
+proc spare_span_free {west east spans} {
+    foreach span $spans {
+        if {$east > [lindex $span 0] && $west < [lindex $span 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc place_spare_clusters {} {
-    global spare_clusters
+    global spare_clusters spare_strap_margin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set straps [spare_strap_spans [expr {round($spare_strap_margin * $dbu)}]]
     set blockages {}
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
@@ -161,6 +187,7 @@ proc place_spare_clusters {} {
                 foreach west [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
                     set east [expr {$west + $length}]
                     if {$west < [$box xMin] || $east > [$box xMax]} continue
+                    if {![spare_span_free $west $east $straps]} continue
                     set clear 1
                     foreach other [concat $blockages $taken] {
                         lassign $other ox1 oy1 ox2 oy2
@@ -200,20 +227,18 @@ proc place_spare_clusters {} {
 
 # Tie wiring
 #
-# Each cluster has a tie-low trunk on Metal2 near the south edge of its row
-# and a tie-high trunk near the north edge. Every input and each tie cell's
-# output has a Via1 on its pin and a Metal2 stub straight to its trunk, so
-# that every input is a leaf: an ECO that uses a spare removes that via and
-# stub, and the other inputs stay tied. Each tie cell drives at most eight
-# inputs (the library's fanout limit), so each cluster has sixteen. The
-# trunks keep off the rails, because the via stacks under the TopMetal1
-# straps have Metal2 pads there.
+# Each cluster has a tie-low trunk on Metal2 over the rail along the south
+# edge of its row and a tie-high trunk over the north rail, where they cover
+# no pin. Every input and each tie cell's output has a Via1 on its pin and a
+# Metal2 stub straight to its trunk, so that every input is a leaf: an ECO
+# that uses a spare removes that via and stub, and the other inputs stay
+# tied. Each tie cell drives at most eight inputs (the library's fanout
+# limit), so a cluster has sixteen at most.
 
 set spare_via_types {Via1_YY Via1_XY}
 set spare_wire_width 0.20
 set spare_spacing 0.21
-set spare_rail_half 0.22
-set spare_trunk_inset 0.55
+set spare_strap_margin 0.4
 
 # Pin shapes on Metal1 in the master's own coordinates
 proc spare_pin_shapes {mterm} {
@@ -374,7 +399,7 @@ proc spare_cheaper {cost best} {
 }
 
 proc draw_tie_wiring {} {
-    global spare_clusters spare_half_width spare_pad spare_wire_width spare_spacing spare_rail_half spare_trunk_inset
+    global spare_clusters spare_half_width spare_pad spare_wire_width spare_spacing
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set tech [[ord::get_db] getTech]
@@ -386,11 +411,8 @@ proc draw_tie_wiring {} {
     foreach cluster $spare_clusters {
         lassign $cluster name x y kind clock cells
         set row_box [[lindex $cells 0] getBBox]
-        set inset [expr {round($spare_trunk_inset * $dbu)}]
-        set trunk_y(lo) [expr {[$row_box yMin] + $inset}]
-        set trunk_y(hi) [expr {[$row_box yMax] - $inset}]
-        set lowest [expr {[$row_box yMin] + round(($spare_rail_half + $spare_spacing) * $dbu)}]
-        set highest [expr {[$row_box yMax] - round(($spare_rail_half + $spare_spacing) * $dbu)}]
+        set trunk_y(lo) [$row_box yMin]
+        set trunk_y(hi) [$row_box yMax]
         set west_end [[lindex $cells 0] getBBox]
         set east_end [[lindex $cells end] getBBox]
         foreach level {lo hi} {
@@ -427,19 +449,17 @@ proc draw_tie_wiring {} {
         foreach item $pins {
             lassign $item iterm level
             set inst [$iterm getInst]
-            set levels [expr {$level ne "" ? [list $level] : ($count(lo) <= $count(hi) ? {lo hi} : {hi lo})}]
-            set chosen ""
+            set levels [expr {$level ne "" ? [list $level] : {lo hi}}]
+            set best ""
             foreach level $levels {
                 if {$count($level) >= 8 && [$iterm isInputSignal]} continue
                 set other [expr {$level eq "lo" ? "hi" : "lo"}]
-                set best ""
                 foreach site [spare_via_sites [$iterm getMTerm]] {
                     lassign $site outside sx sy via_name
                     lassign [spare_place_point $inst $sx $sy] vx vy
                     set rect [spare_stub_rect $vx $vy $trunk_y($level)]
 
-                    # Clear of the rails, the other trunk and every stub drawn so far
-                    if {[lindex $rect 1] < $lowest || [lindex $rect 3] > $highest} continue
+                    # Clear of the other trunk and every stub drawn so far
                     if {![spare_apart $rect $trunk_rect($other) $gap]} continue
                     set clear 1
                     foreach shape $shapes {
@@ -450,17 +470,14 @@ proc draw_tie_wiring {} {
                     }
                     if {!$clear} continue
 
-                    # Westmost first, then Metal1 inside the pin, then the shortest stub
-                    set cost [list $vx $outside [expr {abs($vy - $trunk_y($level))}]]
+                    # The shortest stub, then Metal1 inside the pin, then westmost
+                    set cost [list [expr {abs($vy - $trunk_y($level))}] $outside $vx]
                     if {$best eq "" || [spare_cheaper $cost [lindex $best 0]]} {
-                        set best [list $cost $vx $vy $via_name $rect]
+                        set best [list $cost $level $vx $vy $via_name $rect]
                     }
                 }
-                if {$best ne ""} {
-                    set chosen [concat $level [lrange $best 1 end]]
-                    break
-                }
             }
+            set chosen [lrange $best 1 end]
             if {$chosen eq ""} {
                 error "spares: no stub fits [$inst getName]/[[$iterm getMTerm] getName]"
             }
