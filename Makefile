@@ -235,7 +235,13 @@ eco-diff: $(SYNTH_DIR)/pic.v
 eco: $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def ;
 
-$(STAMPS)/eco: $(START_DATABASE) $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/checks.tcl $(ECO_DIR)/layout.tcl FORCE
+# A metal-only ECO routes its branches in a scratch session of their own
+# (route.tcl), joins them to the patched layout (splice.py) and reads the
+# result back (final.tcl)
+ECO_ROUTE := $(wildcard $(ECO_DIR)/route.tcl)
+ECO_STEPS := $(ECO_DIR)/layout.tcl $(if $(ECO_ROUTE),$(ECO_DIR)/route.tcl $(ECO_DIR)/splice.py $(ECO_DIR)/final.tcl)
+
+$(STAMPS)/eco: $(START_DATABASE) $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/checks.tcl $(ECO_STEPS) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(LAYOUT_DIR)/final.def: $(STAMPS)/eco
@@ -244,6 +250,15 @@ $(LAYOUT_DIR)/final.def: $(STAMPS)/eco
 	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_NETLIST=$(SYNTH_DIR)/pic.v \
 	PIC_SDC=$(SDC) PIC_STAGE_IN=$(START_DATABASE) PIC_TREE_BUILT=1 \
 	    $(call PNR_RUN,$(ECO_DIR)/layout.tcl,$(LAYOUT_DIR)/eco.log)
+ifneq ($(ECO_ROUTE),)
+	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) \
+	    $(call PNR_RUN,$(ECO_DIR)/route.tcl,$(LAYOUT_DIR)/eco_route.log)
+	python3 $(ECO_DIR)/splice.py --patched $(LAYOUT_DIR)/patched.def --branches $(LAYOUT_DIR)/branches.def \
+	    --changes $(LAYOUT_DIR)/eco_changes.txt --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --out $(LAYOUT_DIR)/eco.def > $(LAYOUT_DIR)/splice.log
+	PIC_LAYOUT_DIR=$(LAYOUT_DIR) PIC_THREADS=$(PNR_THREADS) PIC_SDC=$(SDC) \
+	    $(call PNR_RUN,$(ECO_DIR)/final.tcl,$(LAYOUT_DIR)/eco_final.log)
+endif
 endif
 
 # GDS: the routed DEF merged with the kit's cell and macro layouts
