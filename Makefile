@@ -76,6 +76,7 @@ START_CONFIG := picb
 START_LAYOUT := build/picb/layout
 # Its patches change the register map in doc/interface.rst too
 ECO_SOURCES := rtl tb model tests doc
+ECO_RUN := +test=dropped +seed=2
 else
 $(error CONFIG is pic, pic6, pic6_eco1, pic140, picb or picb_eco1, not $(CONFIG))
 endif
@@ -350,8 +351,33 @@ ifeq ($(ECO_DIR),)
 bench:
 	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) tb/run.sh $(RTL_LIST) $(BUILD)/bench
 else
-bench: $(RTL_LIST)
-	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(SOURCE)/tb/run.sh $(RTL_LIST) $(BUILD)/bench
+# The copy's bench runs from the copy's root, so its file list names the
+# sources from /
+ABSOLUTE_LIST := $(BUILD)/bench_files.f
+$(ABSOLUTE_LIST): $(RTL_LIST)
+	sed 's#^$(SOURCE)/#$(CURDIR)/$(SOURCE)/#' $(RTL_LIST) > $@
+
+bench: $(ABSOLUTE_LIST)
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(SOURCE)/tb/run.sh $(CURDIR)/$(ABSOLUTE_LIST) $(CURDIR)/$(BUILD)/bench
+endif
+
+# An ECO's new run on the patched sources, and on its start's RTL, where it
+# must fail
+ifneq ($(ECO_RUN),)
+.PHONY: bench-eco-run bench-eco-run-fault
+START_LIST := $(BUILD)/start_files.f
+$(START_LIST): rtl/files.f
+	sed 's#^rtl/#$(CURDIR)/rtl/#' rtl/files.f > $@
+
+bench-eco-run: $(ABSOLUTE_LIST)
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(SOURCE)/tb/run.sh $(CURDIR)/$(ABSOLUTE_LIST) $(CURDIR)/$(BUILD)/eco_run "$(ECO_RUN)"
+
+bench-eco-run-fault: $(START_LIST) $(RTL_LIST)
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(SOURCE)/tb/run.sh $(CURDIR)/$(START_LIST) $(CURDIR)/$(BUILD)/eco_run_fault \
+	    "$(ECO_RUN)" > $(BUILD)/eco_run_fault.log 2>&1; status=$$?; cat $(BUILD)/eco_run_fault.log; \
+	if [ $$status -eq 0 ]; then echo "bench-eco-run-fault: FAIL the run passed on $(START_CONFIG)'s RTL"; exit 1; fi; \
+	grep -q '^FAIL' $(BUILD)/eco_run_fault.log || { echo "bench-eco-run-fault: FAIL the run did not run"; exit 1; }; \
+	grep -h 'BENCH FAIL' $(BUILD)/eco_run_fault/*.log | head -1
 endif
 
 ifeq ($(ECO_DIR),)
@@ -360,9 +386,9 @@ bench-lanes:
 	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes tb/run.sh $(RTL_LIST) build/bench$$lanes +test=lanes || exit 1; \
 	done
 else
-bench-lanes: $(RTL_LIST)
+bench-lanes: $(ABSOLUTE_LIST)
 	for lanes in 6 8; do \
-	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes $(SOURCE)/tb/run.sh $(RTL_LIST) $(BUILD)/bench$$lanes +test=lanes || exit 1; \
+	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes $(SOURCE)/tb/run.sh $(CURDIR)/$(ABSOLUTE_LIST) $(CURDIR)/$(BUILD)/bench$$lanes +test=lanes || exit 1; \
 	done
 endif
 

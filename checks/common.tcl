@@ -12,26 +12,50 @@ proc verdict {pass text} {
     exit [expr {$pass ? 0 : 1}]
 }
 
-# Drivers without parasitics; a SPEF of another netlist leaves many
+# Drivers without parasitics; a SPEF of another netlist leaves many. An
+# output on no net, such as a spare gate's, has no wire to annotate.
 proc unannotated_drivers {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> none]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "cannot read the parasitic annotation report"
     }
-    list $none $partial
+    set none 0
+    set free 0
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set section none
+        } elseif {[regexp {^Found \d+ partially} $line]} {
+            set section partial
+        } elseif {$section eq "none" && [string trim $line] ne ""} {
+            set pin [get_pins -quiet [string trim $line]]
+            if {![llength $pin]} {
+                error "cannot find the unannotated driver [string trim $line]"
+            }
+            if {[llength [get_nets -quiet -of_objects $pin]]} {
+                incr none
+            } else {
+                incr free
+            }
+        }
+    }
+    if {$none + $free != $listed} {
+        error "the parasitic annotation report lists [expr {$none + $free}] of $listed unannotated drivers"
+    }
+    list $none $partial $free
 }
 
 # The check stops when more than 0.1% of the nets lack parasitics, or any in part
 proc require_annotation {spef} {
-    lassign [unannotated_drivers] none partial
+    lassign [unannotated_drivers] none partial free
     set nets [llength [get_nets *]]
     if {$partial > 0 || $none > 0.001 * $nets} {
         verdict 0 "$spef leaves $none of $nets nets without parasitics and $partial in part"
     }
-    return "$none of $nets nets unannotated"
+    return "$none of $nets nets unannotated[expr {$free ? ", $free outputs on no net" : ""}]"
 }
 
 # The hand-off netlist with a corner's SPEF, read as sign-off times the block:
