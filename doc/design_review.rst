@@ -25,9 +25,15 @@ database (trial layout of run 18, before the changes below) by a reviewer
 with no part in the floorplan. It measured the read-register and port
 distances, the macro clock lead on every read register and the macro inputs'
 margins, and found the outline, pins, keep-outs, closed gaps, hold-buffer
-room, macro input setup and port budgets sound. Every fix is in PIC
-specification and plan, PIC ports and registers, the integration notes, the
-ECO's patches or pic140's variant files and settings.
+room, macro input setup and port budgets sound. Rows S1 to S4 come from a
+review of the plan's section on revision B and its metal-only ECO, before
+design work, by a reviewer who had the specification's requirements, the
+plan, pic's locked limits and the project's flow, documents and run records.
+Row B1 is our own check of picb's floorplan before its layout was signed off:
+a trial of the ECO stage on the first placed and routed picb found it. Every
+fix is in PIC specification and plan, PIC ports and registers, the
+integration notes, the ECO's patches, pic140's variant files and settings, or
+picb's flow settings.
 
 The last column names the testbench run (by its +test name), the run record in
 runs/, the CI floorplan check (flow/check_floorplan) or the sign-off check that
@@ -382,3 +388,59 @@ runs/).
      - None: the tree applies the lead, and the read registers are now
        locked at their pins before the first placement.
      - place_failing.tsv and sign-off's slack in run 18.
+   * - S1
+     - Spare budget against the band and the locked outline: pic's core
+       leaves 14,430 um2 below the 54.5% band edge, a cluster of two of each
+       gate takes about 503 um2, and an own outline at 54% would fail the
+       locked die-area goal that picb takes with pic's limits.
+     - high
+     - The spares get at most 12,000 um2, and the mix and grid are derived
+       from that budget: 680 cells in 102 clusters, 10,426 um2, 54.33%. picb
+       keeps pic's outline.
+     - picb's floorplan stage with the spares counted
+       (spares_floorplan.txt), the floorplan check and sign-off's die-area
+       goal in run 23.
+   * - S2
+     - Held layers lost to the router: the ECO touches at least 17 start
+       nets, and pic6 ECO 1's way of releasing and rerouting nets extended a
+       held net on Metal4 and marked a clock segment tapered.
+     - high
+     - The ECO routes its branches in a scratch session from picb's DEF with
+       every start wire held, on Metal2 and Metal3 with Via1 onto the pins,
+       and splices them in. A lost pin is cut at its Via1 and Metal1, with
+       the Metal2 of its access that then leads nowhere. No start net is
+       released or rerouted.
+     - Sign-off's frozen check with every layer from Via3 up held, and the
+       layer-by-layer comparison of picb's and picb_eco1's GDS, in run 24.
+   * - S3
+     - Shared tie nets cannot be cut locally: a used input that carries the
+       tie on to others leaves them undriven if cut, or shorts the tie to the
+       new signal if kept.
+     - medium
+     - The flow draws the tie wiring itself, a Metal2 trunk and one Via1 and
+       stub a pin, held through routing, so every input is a leaf.
+     - checks/spares.py on picb's final DEF and its fault tests (run 23),
+       and on picb_eco1's with the used spares (run 24); the router's rule
+       check of the ECO's spliced layout (run 24).
+   * - S4
+     - Spares placed after global placement are neither counted in the
+       starting utilization nor on the chains, and splicing them in later
+       makes the chains uneven.
+     - medium
+     - The clusters are created before the floorplan sums the area, and
+       placed and locked before the first global placement, so the spare
+       flops are on even chains when they are stitched.
+     - The floorplan check on picb's placed database, the floorplan figures
+       with and without spares and the scan-shift check through 7 chains of
+       1,322 or 1,323 and one of 135 (run 23).
+   * - B1
+     - picb's first tie trunks ran 0.55 um inside the rows, to keep off the
+       straps' via stacks on the rails, and covered pins of the spare gates:
+       a trial of the ECO stage could not reach the AND2's A input in any
+       cluster, since its Metal2 access overlapped the trunk.
+     - high
+     - The trunks run over the rails, where they cover no pin, and each
+       cluster stands between two straps. The mix was split into three kinds
+       to fit there.
+     - The ECO stage of run 24, whose branches reach every pin they need
+       with no router violation.

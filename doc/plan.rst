@@ -1168,3 +1168,173 @@ pic140's RTL is frozen at commit fd66f12, the last change to its variant
 files. Its die-area goal, pic's outline at most 2,574,100 um2, stands in the
 locked signoff/pic140.limits.toml, which took it at the grade's RTL freeze;
 signoff/pic140.toml no longer repeats it.
+
+Revision B with spare cells
+===========================
+
+No earlier configuration carries spare cells, so every change after tape-out
+needed new base layers: pic6 ECO 1 added 34 cells. picb is pic's next full
+layout with spare-cell clusters designed into it. It has pic's RTL,
+constraints, locked limits, outline, pins and band split, and flow/picb.tcl
+adds the clusters to pic's settings. picb_eco1 is the first metal-only ECO on
+picb's routed database.
+
+Cluster mix
+-----------
+
+The changes this block is likely to need are small: a counter that saturates
+or gains an enable, a compare against a constant, a gated enable, a select
+between two sources. Those map onto wide NAND and NOR gates for compares, two-
+input gates and AOI for enables, a MUX2 and XOR for selects and counter bits,
+an inverter, a strong buffer for a long new net, and a scan flop for a new
+state bit. Each cluster has its own tie-low and tie-high cell, and each tie
+cell drives at most eight inputs, since the library's default fanout limit is
+eight and sign-off holds every net to it. A cluster must also fit between two
+TopMetal1 straps (37.8 um apart, alternating VDD and VSS) because its tie
+trunks run on the rails, where the straps' via stacks stand. These two limits
+split the mix into three kinds, which always stand together:
+
+=====  ==========================================================  ======  =======
+Kind   Cells besides the two tie cells                             Inputs  um2
+=====  ==========================================================  ======  =======
+A      NAND4, NAND4, NOR4, INV, scan flop with reset                14      116.1
+B      NAND2, NOR2, AND2, OR2, scan flop with reset                 9       110.7
+C      AOI21, MUX2, XOR2, BUF (drive 8)                              9       79.8
+=====  ==========================================================  ======  =======
+
+A site holds one cluster of each kind in rows two apart. The kinds and sites
+are listed in flow/spare_clusters.txt, which the flow and the project's spare
+check both read.
+
+Count, area and the band
+------------------------
+
+pic's core is 1,346.88 x 1,769.04 um (2,382,685 um2). With pic's 725,511 um2
+of cells and 558,622 um2 of macros it starts at 53.89%, and its band ends at
+54.5%, which leaves 14,430 um2. The spares get at most 12,000 um2 (54.40%).
+34 sites of 306.6 um2 take 10,426 um2, 680 cells in 102 clusters, and picb
+starts at 54.33% (run 23):
+
+==================  ======  ==================  ======
+Cell                Count   Cell                Count
+==================  ======  ==================  ======
+NAND4               68      OR2                 34
+NOR4                34      AOI21               34
+INV                 34      MUX2                34
+NAND2               34      XOR2                34
+NOR2                34      BUF (drive 8)       34
+AND2                34      scan flop           68
+tie-low, tie-high   102 each
+==================  ======  ==================  ======
+
+Sites
+-----
+
+26 sites form a grid of about 260 by 240 um over the standard-cell area: two
+rows of five in each band, and two sites each in the logic column between the
+bands, south of band 1 and north of band 2. Eight more stand at the control
+units, where changes are likeliest, at the units' centres in pic's release
+placement: u_regs, u_block_ctrl, u_corr_seq, u_result_out and u_reg_port
+once each, and u_estimate_in, which spreads over 500 um, three times. The
+floorplan moves each cluster to the nearest free row with whole sites clear of
+the straps, macros and keep-outs, and with no other cluster's trunk on its
+rails. spares_floorplan.txt in the layout folder lists where each one went.
+
+Tie wiring
+----------
+
+Each cluster's tie-low trunk is a Metal2 wire over the rail along the south
+edge of its row, and the tie-high trunk runs over the north rail, so that no
+trunk covers a pin. Every tied input and each tie cell's output has a Via1 on
+its pin and a Metal2 stub straight to one trunk, the nearer one where the cap
+of eight allows. Every input is therefore a leaf of its tie net, and an ECO
+that uses a spare removes that input's via and stub while the other inputs
+stay tied. The flow draws the wiring itself after the power grid and holds it
+as special wiring through placement, the tree and routing, so that neither the
+repair steps nor the router touch it, and makes it ordinary routed wiring of
+the same shapes before fill (flow/spares.tcl). The placement check counts the
+tie vias on the spares' pins as shapes on a blocked layer; that fault alone,
+on spare cells only, is let through (flow/checks.tcl).
+
+Gates and tie cells are dont_touch, so that repair neither uses nor removes
+them. The flops are left free, since the tree builder must reach them. Each
+spare flop's clock pin is on its domain's clock port net before the tree is
+built (cfg_clk at u_reg_port's site, clk elsewhere), its reset pin on the
+reset net that most of that domain's registers share, its test enable on
+scan_en and its data input on a tie net. The flops are scan flops when the
+chains are stitched, so they join the chains in location order and the chains
+stay even: seven clk chains of 1,322 or 1,323 and a cfg_clk chain of 135
+(pic: 1,312 to 1,313 and 133). An ECO that uses a flop connects only D and Q.
+
+The clusters are created before the floorplan sums the cell area, so they
+count in the starting utilization, and are placed and locked before the first
+global placement. flow/picb.tcl keeps pic's band split, and the floorplan
+stops if the cells leave the 54% band.
+
+ECO masks
+---------
+
+A metal-only ECO on picb changes Metal1 to Metal3, Via1 and Via2 only.
+Metal4, Metal5, TopMetal1 and their vias hold the power grid and the long
+routes, and sign-off's frozen check holds them. The router cannot be kept to
+three layers on a routed database (lowering its top layer stops at the old
+guides), and a net that it reroutes may leave them, so an ECO routes its new
+branches in a scratch session of their own. There every start wire near the
+change is an obstruction, a branch of a start net joins that net on its
+nearest Metal2 or Metal3 wire, and the branches are routed on Metal2 and
+Metal3 with Via1 onto the pins. The result is spliced into the patched layout.
+A pin that a net loses is cut at its Via1 and the Metal1 over it, and the
+Metal2 of its access that then leads nowhere goes with it. No start net with a
+shape above Metal3 is released or rerouted.
+
+picb ECO 1
+==========
+
+DROPPED (register 0x004) saturates at 0xFFFF in picb ECO 1 instead of
+wrapping. A host that reads it seldom cannot tell a wrapped count from a small
+one, but a saturated count shows that at least 65,535 records were dropped.
+The RTL, model, register map and testbench change by the patch series in
+eco/picb_eco1, which make applies to a copy, and files.synth is the patched
+RTL's synthesis, which sign-off's equiv proves the ECO's final netlist equal
+to.
+
+The change
+----------
+
+pic_estimate_in counts a dropped record only while the count is below 0xFFFF.
+In picb's netlist the sixteen count registers sit behind two clock gates that
+share one enable (a record is dropped), and their next state is the count plus
+one. The ECO keeps the next state and ANDs the enable with the inverse of an
+all-ones detect, so the registers are not clocked once the count reaches
+0xFFFF:
+
+==================  ============  ================================================
+Gate                Spare type    Inputs
+==================  ============  ================================================
+ones_0 to ones_3    NAND4         dropped[4k+3:4k], k = 0 to 3
+all_ones            NOR4          ones_0 to ones_3
+any_zero            INV           all_ones
+enable              AND2          the old enable, any_zero; drives both GATE pins
+==================  ============  ================================================
+
+eco/picb_eco1/layout.tcl finds the count registers by their RTL names and the
+clock gates back through the tree, binds each gate to the nearest free spare
+of its type, in the order of the table, and moves the connections.
+eco/picb_eco1/route.tcl routes the branches in a scratch session and
+eco/picb_eco1/splice.py joins them to the patched layout; it also closes the
+small gaps, under the spacing rule, that a branch leaves beside its own net's
+metal, which the scratch session showed the router only as the branch's pin.
+eco/picb_eco1/final.tcl reads the result back, checks it with the router's
+rule check and writes the final database.
+
+Goals
+-----
+
+No cell is added, removed, moved or resized. The nets that change are the
+sixteen count nets, each with a new branch to a NAND4; the old enable, which
+loses the two GATE pins and gains a branch to the AND2; the seven new nets of
+the table; and the tie nets that lose a used spare's inputs, at most two for
+each of the at most seven clusters the gates come from. signoff/picb_eco1.toml
+holds nets_rerouted to 16 + 1 + 7 + 14 = 38, and its [frozen] table holds
+base_layers, placement, clock_tree, ports, pins, pin_order and outline, and
+every layer from Via3 up.

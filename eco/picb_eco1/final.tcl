@@ -48,13 +48,21 @@ report_checks -path_delay min -group_path_count 10 -format end -corner fast > $l
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 -corner fast >> $layout_dir/final_hold.rpt
 report_clock_latency -digits 3 > $layout_dir/final_latency.rpt
 
-# The new cone, at both corners
+# Paths through the new nets, at both corners
+set new_nets {}
+set channel [open $layout_dir/eco_changes.txt r]
+while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "branch" && [lindex $line 1] eq [lindex $line 2]} {
+        lappend new_nets [lindex $line 1]
+    }
+}
+close $channel
 set channel [open $layout_dir/eco_paths.rpt w]
 foreach corner {slow fast} {
     foreach delay {max min} {
-        puts $channel "== $corner $delay"
+        puts $channel "== $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]"
         with_output_to_variable text {
-            report_checks -path_delay $delay -through [get_nets eco_dropped_enable] -corner $corner -format full_clock_expanded -digits 3
+            report_checks -path_delay $delay -through [get_nets $new_nets] -corner $corner -format full_clock_expanded -digits 3
         }
         puts $channel $text
     }

@@ -73,7 +73,7 @@ proc overlaps {a b} {
 }
 
 # A branch of a start net joins it on one of its own Metal2 or Metal3 wires,
-# the one nearest the new load, which becomes the branch's pin here
+# the one nearest its first new load, which becomes the branch's pin here
 set junctions [dict create]
 foreach branch $branches {
     lassign $branch name parent
@@ -304,8 +304,9 @@ foreach joint $joints {
     lassign $joint name rect layers
     set branch [lsearch -inline -index 0 $branches $name]
     set net [odb::dbNet_create $block $name]
-    set load [lindex $branch 3]
-    [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] connect $net
+    foreach load [lrange $branch 3 end] {
+        [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] connect $net
+    }
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
