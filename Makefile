@@ -67,6 +67,7 @@ DESIGN := designs/picb.json
 export PIC_DIE := 1407.15 1829.295
 ABSTRACT_OF := pic
 export PIC_CONFIG_SETTINGS := flow/picb.tcl
+SPARES := 1
 else ifeq ($(CONFIG),picb_eco1)
 LANES := 4
 BUILD := build/picb_eco1
@@ -77,6 +78,8 @@ START_LAYOUT := build/picb/layout
 # Its patches change the register map in doc/interface.rst too
 ECO_SOURCES := rtl tb model tests doc
 ECO_RUN := +test=dropped +seed=2
+SPARES := 1
+SPARES_USED = $(LAYOUT_DIR)/spares_used.txt
 else
 $(error CONFIG is pic, pic6, pic6_eco1, pic140, picb or picb_eco1, not $(CONFIG))
 endif
@@ -274,7 +277,8 @@ HANDOFF_VIEWS := pic.gds pic.lef pic.def pic.v pic.pins pic_slow.lib pic_fast.li
                  pic_func.sdc pic_shift.sdc
 handoff views: $(HANDOFF_DIR)/pic.lef
 
-$(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl FORCE
+$(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl \
+                  $(if $(SPARES),checks/spares.py flow/spare_clusters.txt) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
@@ -287,6 +291,10 @@ $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
 	done
 	rm -rf $(HANDOFF_DIR)/work
 	cd $(HANDOFF_DIR) && ls $(HANDOFF_VIEWS) > /dev/null && mkdir -p logs && mv views_*.log logs/
+ifneq ($(SPARES),)
+	python3 checks/spares.py --def $(LAYOUT_DIR)/final.def --plan flow/spare_clusters.txt $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --report $(HANDOFF_DIR)/pic_spares.txt > $(HANDOFF_DIR)/logs/spares.log || { tail -20 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
+endif
 
 # Pictures, drawn from the DEF
 picture: $(LAYOUT_DIR)/pic.png
@@ -407,7 +415,8 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 SIGNOFF_FLAGS ?=
 # An ECO's own checks add the netlist change against its start,
 # and a speed grade's its variant proofs
-OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff) $(if $(VARIANTS),equiv-variants equiv-variants-fault)
+OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff) $(if $(VARIANTS),equiv-variants equiv-variants-fault) \
+              $(if $(SPARES),check-spares $(if $(ECO_DIR),,check-spares-faults))
 
 signoff: gds handoff picture check-power-sources
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status

@@ -79,3 +79,15 @@ check-code-wait-fault: $(RTL_LIST)
 	sed "s#^$$regs\$$#$(CODE_WAIT_FAULT_DIR)/pic_regs.sv#" $(RTL_LIST) > $(CODE_WAIT_FAULT_DIR)/files.f; \
 	grep -qxF '$(CODE_WAIT_FAULT_DIR)/pic_regs.sv' $(CODE_WAIT_FAULT_DIR)/files.f || { echo "code_wait: FAIL the damaged copy is not in the file list"; exit 1; }
 	$(CHECK_PYTHON) checks/code_wait $(CODE_WAIT_FAULT_DIR)/files.f $(CODE_WAIT_OPTIONS) --expect-fail --work code_wait_fault
+
+# Spare-cell clusters of the DEF against their plan, with the spares that an
+# ECO has used listed in SPARES_USED, and the same check on damaged copies
+SPARES_PLAN ?= flow/spare_clusters.txt
+SPARES_OPTIONS = --def $(CHECK_DEF) --plan $(SPARES_PLAN) $(if $(SPARES_USED),--used $(SPARES_USED))
+
+.PHONY: check-spares check-spares-faults
+check-spares: $(CHECK_DEF)
+	$(CHECK_PYTHON) checks/spares.py $(SPARES_OPTIONS) --report $(PIC_CHECKS_DIR)/spares.txt
+
+check-spares-faults: $(CHECK_DEF)
+	PYTHONDONTWRITEBYTECODE=1 PIC_SPARES_OPTIONS="$(SPARES_OPTIONS)" $(CHECK_PYTHON) checks/test_spares.py

@@ -45,14 +45,29 @@ proc spare_role {master} {
     return $role
 }
 
-# The reset net that most of a clock's registers share
+# The reset net of a clock's registers: each register's reset pin is traced
+# back through the synthesis buffers to its root, and the root that most of
+# them share is taken. Registers without a reset have their pin on a tie cell,
+# which is no root.
 proc domain_reset_net {clock} {
     set count [dict create]
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $cell]
         set reset [$inst findITerm RESET_B]
         if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
-        dict incr count [[$reset getNet] getName]
+        set net [$reset getNet]
+        while {1} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+        dict incr count [$net getName]
     }
     set best ""
     dict for {name number} $count {
@@ -63,6 +78,7 @@ proc domain_reset_net {clock} {
     if {$best eq ""} {
         error "spares: no register of $clock has a reset net"
     }
+    puts "spares: $clock registers reset from [dict get $count $best] flops' root net $best"
     [ord::get_db_block] findNet $best
 }
 

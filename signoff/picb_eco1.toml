@@ -76,3 +76,34 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held by the compute side while ack_level is high; the configuration side takes it only after its synchronized acknowledge"
+
+# A metal-only ECO on picb's routed database: the same cells in the same
+# places, the same tree, ports and outline, and every mask above Via2 as it
+# was. logic and netlist are left out of keep, since the ECO changes the
+# function; Metal1 to Metal3, Via1 and Via2 carry the change.
+[frozen]
+start = "build/picb/layout/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "picb ECO 1 is made from picb's spare cells on Metal1 to Metal3, Via1 and Via2"
+
+# The ECO's own targets, derived in doc/plan.rst (picb ECO 1)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 38
