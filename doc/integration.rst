@@ -463,15 +463,10 @@ views change only by the new registers' paths, which are internal.
 Metal-only changes
 ------------------
 
-Neither configuration carries spare cells, so this ECO needed new cells and
-with them new base layers (Activ, GatPoly and the contacts), and a later
-change of the same kind will too. A change that is to be made on the metal
-masks alone needs spare cells placed before it: a few of each common gate and
-scan flops, spread over the core near the units that are likely to change,
-with their inputs tied and their outputs free. An ECO then rewires them on
-Metal1 to Metal5. Spares take about 1% of the core in a block of this size
-and would move the floorplan of a signed-off release, so they belong in the
-next full layout of the block, not in an ECO.
+pic6 carries no spare cells, so this ECO needed new cells and with them new
+base layers (Activ, GatPoly and the contacts), and a later change of the same
+kind on pic6 will too. picb, pic's next full layout, carries spares for
+changes on the metal masks alone (see below).
 
 
 140 MHz speed grade (pic140)
@@ -526,3 +521,100 @@ link budgets (3.5 ns in and 3.9 ns out) stay in nanoseconds, so at 140 MHz
 they take a larger share of the period on the chip's side than at 115 MHz.
 A chip that runs pic140 at 115 MHz may use it in place of pic, with more
 margin, but its views were characterized at 140 MHz.
+
+
+Revision B with spare cells (picb)
+==================================
+
+picb is pic's next full layout: pic's RTL, constraints, limits, outline,
+pins and their order, band split, supply straps and feed points, with 680
+spare cells in 102 clusters placed in it. It drops into the place that a
+chip's floorplan holds for pic: check-views holds its LEF's class, size and
+pins, its pin-order file and its DEF's outline and pins to pic's views (item
+abstract-unchanged). Its timing views are those of its own layout, and its
+scan chains are longer by the spare flops. ``make CONFIG=picb handoff`` builds
+its views into build/picb/handoff/, with pic's file names, and adds
+pic_spares.txt, the inventory of every spare with its type, instance name,
+place and orientation, cluster and state.
+
+Spares
+------
+
+A cluster is one row of spares with its own tie-low and tie-high cell; three
+clusters of kinds A, B and C stand at each of 34 sites, two rows apart
+(doc/plan.rst, Revision B with spare cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Kind
+     - Cells besides the tie cells
+     - Tied inputs
+   * - A
+     - NAND4 (2), NOR4, INV, scan flop with reset
+     - 14
+   * - B
+     - NAND2, NOR2, AND2, OR2, scan flop with reset
+     - 9
+   * - C
+     - AOI21, MUX2, XOR2, BUF with drive 8
+     - 9
+
+Every input of a free gate, and D of a free flop, is tied through its own
+Via1 and Metal2 stub to one of its cluster's two Metal2 trunks, which run over
+the rails. An ECO that uses a spare removes that input's via and stub, and
+the cluster's other inputs stay tied. Outputs are free. The flops are on
+their domain's clock tree (cfg_clk at u_reg_port's site, clk elsewhere), on
+its reset and on its scan chain, so using one connects only D and Q; the scan
+chains are 1,322 or 1,323 registers long on clk and 135 on cfg_clk.
+
+A chip-level ECO in picb uses the spares the same way as picb ECO 1 below:
+it binds each new gate to the nearest free spare of its type in
+pic_spares.txt, cuts the spare's inputs from their tie stubs and routes the
+new branches on Metal1 to Metal3 with Via1 and Via2, holding every mask from
+Via3 up. Cells, placement and the base layers stay as they are, so only the
+masks of Metal1 to Metal3, Via1 and Via2 are made again. A change that needs
+more spares of one type than the clusters near it hold, or a new register
+that is not on the spare flops' clock, needs a new full layout.
+
+For the chip, these differ from pic (run 23 in runs/ for picb, run 10 for
+pic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - pic
+     - picb
+   * - Scan chains 0 to 6 (clk), chain 7 (cfg_clk)
+     - 1,312 or 1,313 registers, 133
+     - 1,322 or 1,323 registers, 135
+   * - Timing views
+     - pic_slow.lib and pic_fast.lib of pic's layout
+     - those of picb's layout, whose arcs differ, so the two sets must not be
+       mixed
+   * - Spare inventory
+     - none
+     - pic_spares.txt
+
+picb ECO 1 (picb_eco1)
+======================
+
+picb_eco1 is picb with its first metal-only ECO: DROPPED (register 0x004)
+saturates at 0xFFFF instead of wrapping, so a count of 0xFFFF shows that at
+least 65,535 records were dropped since rst_n. Firmware that reads DROPPED
+often enough to see it wrap is not affected. ``make CONFIG=picb_eco1
+handoff`` builds its views into build/picb_eco1/handoff/ with the same names.
+Its abstract is picb's: check-views holds its LEF's class, size and pins, its
+pin-order file and its DEF's outline and pins to picb's views. The scan chains
+and the clock tree are picb's, since the ECO uses no spare flop.
+
+The ECO uses seven spares of picb (run 24), and pic_spares.txt in its
+hand-off lists them as used and leaves them out of the free inventory.
+Sign-off's frozen check holds the cells, their places, the clock tree and
+every layer from Via3 up to picb's final layout, so the masks that change are
+Metal1 (the enclosures of new Via1), Via1, Metal2, Via2 and Metal3
+(runs/24-gds-layers.txt compares the two GDS files layer by layer).
+
