@@ -189,9 +189,10 @@ foreach net [$block getNets] {
     }
     set net_joints [lmap joint $joints { if {[lindex $joint 4] eq [$net getName]} { set joint } else continue }]
     # A start net's Metal2 pieces that end on a cut pin go with its via, and
-    # so does a Via2 at their other end that no other Metal2 of the net meets
+    # so does a Via2 at their other end, or stacked on the cut via, that no
+    # other Metal2 of the net meets
     set trimmed {}
-    set far_ends {}
+    set far_ends [lmap via $cut_vias { list [expr {([lindex $via 0] + [lindex $via 2]) / 2}] [expr {([lindex $via 1] + [lindex $via 3]) / 2}] }]
     if {![string match spare_* [$net getName]]} {
         foreach item $shapes {
             lassign $item rect layers is_via

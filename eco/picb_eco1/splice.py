@@ -190,7 +190,8 @@ def cut_statements(name, statements, boxes, vias, pads):
     """A net's statements, one piece each, less what the cut pins take:
     the Via1 on each pin and any Metal1 over it; for a tie net the stub that
     ended on the via; for a start net the Metal2 pieces that end on the pin
-    and a Via2 at their far end that no other Metal2 of the net meets."""
+    and a Via2 at their far end or stacked on the cut via that no other Metal2
+    of the net meets."""
     pieces = [atom for statement in statements for atom in atoms(statement, vias)]
     removed = set()
     extra = []
@@ -205,7 +206,7 @@ def cut_statements(name, statements, boxes, vias, pads):
             rect = wire_rect(atom) if atom[0] == "wire" else atom[4]
             if any(overlaps(rect, box) for box in boxes):
                 removed.add(number)
-    far_ends = []
+    far_ends = list(cut_points)
     for number, atom in enumerate(pieces):
         if atom[0] not in ("wire", "rect") or atom[1] != "Metal2":
             continue
