@@ -35,7 +35,8 @@ proc unannotated_drivers {} {
             if {![llength $pin]} {
                 error "cannot find the unannotated driver [string trim $line]"
             }
-            if {[llength [get_nets -quiet -of_objects $pin]]} {
+            set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
+            if {[llength $nets]} {
                 incr none
             } else {
                 incr free
