@@ -280,6 +280,68 @@ def notch_fills(own, branch, vias, pads):
     return fills
 
 
+def on_segment(point, start, end):
+    """A point on a wire's centre line, ends included."""
+    (x, y), (x1, y1), (x2, y2) = point, start, end
+    return min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) and (x1 == x2 or y1 == y2)
+
+
+def rooted(name, own, branch, vias):
+    """The branch's pieces in an order that grows it from its net: each path
+    starts on a point or wire where the net or an earlier path already is, as
+    the router writes its own, so that the layout's reader joins it."""
+    branch_atoms = [atom for statement in branch for atom in atoms(statement, vias)]
+
+    def ends_of(atom):
+        if atom[0] == "wire":
+            return [(atom[2][0], atom[1]), (atom[2][1], atom[1])]
+        if atom[0] == "via":
+            bottom, top = vias[atom[1]]
+            return [(atom[2][0], bottom), (atom[2][0], top)]
+        return [(atom[2][0], atom[1])]
+
+    points = set()
+    wires = []
+
+    def grow(atom):
+        points.update(ends_of(atom))
+        if atom[0] == "wire":
+            wires.append((atom[1], atom[2][0], atom[2][1]))
+
+    def meets(node):
+        if node in points:
+            return True
+        return any(layer == node[1] and on_segment(node[0], start, end) for layer, start, end in wires)
+
+    for statement in own:
+        for atom in atoms(statement, vias):
+            grow(atom)
+
+    ordered = []
+    left = list(branch_atoms)
+    while left:
+        grown = False
+        for atom in list(left):
+            nodes = ends_of(atom)
+            touching = [node for node in nodes if meets(node)]
+            if not touching:
+                continue
+            if atom[0] == "wire":
+                start, end = atom[2] if (atom[2][0], atom[1]) in touching else atom[2][::-1]
+                ordered.append([atom[1], "(", str(start[0]), str(start[1]), ")", "(", str(end[0]), str(end[1]), ")"])
+            elif atom[0] == "via":
+                point = atom[2][0]
+                ordered.append([touching[0][1], "(", str(point[0]), str(point[1]), ")", atom[1]])
+            else:
+                ordered.append(atom[3])
+            grow(atom)
+            left.remove(atom)
+            grown = True
+        if not grown:
+            raise SystemExit(f"splice: branch {name} has {len(left)} pieces that do not reach its net")
+    return own, ordered
+
+
 def read_via_pads(lef_path):
     """Each tech via's rectangle on each layer, from its origin."""
     pads = {}
@@ -357,6 +419,8 @@ def main():
             used_vias.update(token for token in statement if token in vias)
         header, kind, own = split_wiring(blocks[parent])
         fills = notch_fills(own, statements, vias, pads) if own else []
+        if own:
+            own, statements = rooted(name, own, statements, vias)
         blocks[parent] = join_wiring(header, kind, own + statements + fills)
         if fills:
             print(f"splice: {name}: {len(fills)} notches filled where it meets {parent}")
