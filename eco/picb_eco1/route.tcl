@@ -21,6 +21,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set eco_layers {Metal1 Via1 Metal2 Via2 Metal3}
 set pin_spacing 210
+set cut_clearance 2000
 set window_margin 100.0
 
 # Cuts and branches
@@ -176,6 +177,17 @@ foreach net [$block getNets] {
             foreach item $shapes {
                 lassign $item rect layers is_via
                 if {$is_via || $layers ni {Metal2 Metal3}} continue
+
+                # Not on a piece that reaches a pin the net loses
+                set near_cut 0
+                foreach pin $pins {
+                    lassign $pin px1 py1 px2 py2
+                    if {[overlaps $rect [list [expr {$px1 - $cut_clearance}] [expr {$py1 - $cut_clearance}] \
+                            [expr {$px2 + $cut_clearance}] [expr {$py2 + $cut_clearance}]]]} {
+                        set near_cut 1
+                    }
+                }
+                if {$near_cut} continue
                 set distance [rect_distance $rect $x $y]
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $item]
