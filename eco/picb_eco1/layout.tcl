@@ -2,8 +2,8 @@
 #
 # Both clock gates of the DROPPED counter take the drop enable. The change
 # ANDs that enable with the inverse of a 16-bit all-ones detect: four NAND4
-# over the count, a NOR4, an inverter and an AND2, each bound to the nearest
-# free spare of its type. No cell is added, moved or resized. This session
+# over the count, a NOR4, an inverter and an AND2, and a buffer in front of
+# the AND2, each bound to the nearest free spare of its type. No cell is added, moved or resized. This session
 # changes the connections only and lists the wiring that the router's scratch
 # session (route.tcl) draws and splice.py cuts and joins.
 
@@ -139,6 +139,11 @@ set all_ones_gate [bind sg13g2_nor4_1 [mean_point $detects]]
 set inverter [bind sg13g2_inv_1 [centre $all_ones_gate]]
 set enable_gate [bind sg13g2_and2_1 [mean_point [concat $inverter $gates]]]
 
+# The old enable reaches the AND2 with its long Metal4 and Metal5 routes, whose
+# area on the AND2's small input alone breaks the antenna rule, so a spare
+# buffer with a larger input takes it there
+set repeater [bind sg13g2_buf_8 [centre $enable_gate]]
+
 # Connections. Each spare input leaves its tie net, and each clock gate's
 # enable pin leaves the old enable: those pins are cut.
 set cuts {}
@@ -176,6 +181,7 @@ foreach inst [lmap item $bound { lindex $item 0 }] {
 set all_ones [new_net eco_dropped_all_ones $all_ones_gate]
 set any_zero [new_net eco_dropped_any_zero $inverter]
 set saturating_enable [new_net eco_dropped_enable $enable_gate]
+set repeated_drop [new_net eco_dropped_drop $repeater]
 foreach detect $detects group {0 1 2 3} {
     set net [new_net eco_dropped_ones_$group $detect]
     foreach pin {A B C D} flop [lrange $counter [expr {4 * $group}] [expr {4 * $group + 3}]] {
@@ -184,7 +190,8 @@ foreach detect $detects group {0 1 2 3} {
     join_pin $all_ones_gate [lindex {A B C D} $group] $net
 }
 join_pin $inverter A $all_ones
-join_pin $enable_gate A $enable
+join_pin $repeater A $enable
+join_pin $enable_gate A $repeated_drop
 join_pin $enable_gate B $any_zero
 foreach gate $gates {
     join_pin $gate GATE $saturating_enable
@@ -192,7 +199,7 @@ foreach gate $gates {
 
 # Branches for the router. A start net gets a temporary net from its pin
 # nearest the new load to that load; a new net is routed whole.
-set new_nets [list $all_ones $any_zero $saturating_enable]
+set new_nets [list $all_ones $any_zero $saturating_enable $repeated_drop]
 foreach detect $detects {
     lappend new_nets [[output_iterm $detect] getNet]
 }

@@ -125,8 +125,12 @@ proc rect_distance {rect x y} {
     expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}
 }
 
-# Held wires as obstructions
+# Held wires as obstructions. A branch's own net stays held beside its
+# joint, so that other branches keep clear of it; where the branch overlaps
+# it, the router counts a short against an obstruction, which is the same
+# net and is left out of the count below.
 set joints {}
+set own_pieces [dict create]
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set held 0
@@ -243,13 +247,7 @@ foreach net [$block getNets] {
             # A trimmed Via2 keeps its Metal3 pad, so that Metal3 stays as drawn
             if {$is_via} {
                 foreach {piece layer} [lindex $item 3] {
-                    set joined 0
-                    foreach joint $net_joints {
-                        if {$layer eq [lindex $joint 2] && [touches $piece [lindex $joint 1]]} {
-                            set joined 1
-                        }
-                    }
-                    if {!$joined && $layer eq "Metal3" && [overlaps $piece [list $west $south $east $north]]} {
+                    if {$layer eq "Metal3" && [overlaps $piece [list $west $south $east $north]]} {
                         odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
                         incr held
                     }
@@ -290,13 +288,10 @@ foreach net [$block getNets] {
         foreach {piece layer} [lindex $item 3] {
             # The net's own metal touching its joint is left to the branch,
             # which may overlap it; its cuts stay held
-            set joined 0
-            foreach joint $net_joints {
-                if {$layer eq [lindex $joint 2] && [touches $piece [lindex $joint 1]]} {
-                    set joined 1
-                }
+            if {[llength $net_joints]} {
+                dict lappend own_pieces [$net getName] [list $layer $piece]
             }
-            if {$joined} continue
+            if {[lsearch -exact [lmap joint $net_joints { lrange $joint 1 2 }] [list $piece $layer]] >= 0} continue
             if {$layer in $eco_layers} {
                 odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
                 incr held
@@ -352,11 +347,43 @@ foreach box [list \
 global_route -verbose
 detailed_route -output_drc $layout_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal3
 
-# The router's own count after its last round
+# The router's own count after its last round, less a branch's overlap with
+# its own net's held metal
+set parent_of [dict create]
+foreach branch $branches {
+    dict set parent_of [lindex $branch 0] [lindex $branch 1]
+}
 set channel [open $layout_dir/eco_route_drc.rpt r]
-set violations [regexp -all {violation type} [read $channel]]
+set text [read $channel]
 close $channel
-puts "route: $violations router violations"
+set violations 0
+set own 0
+foreach {match kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
+        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    set same 0
+    if {[string match *obstruction* $sources] && [llength $nets] == 2} {
+        set branch [lindex $nets 1]
+        if {[dict exists $parent_of $branch] && [dict exists $own_pieces [dict get $parent_of $branch]]} {
+            foreach item [dict get $own_pieces [dict get $parent_of $branch]] {
+                lassign $item piece_layer piece
+                if {$piece_layer eq $layer && [touches $piece $box]} {
+                    set same 1
+                }
+            }
+        }
+    }
+    if {$same} {
+        incr own
+    } else {
+        incr violations
+    }
+}
+if {$violations + $own != [regexp -all {violation type} $text]} {
+    error "route: cannot read every entry of eco_route_drc.rpt"
+}
+puts "route: $violations router violations, $own overlaps of a branch with its own net"
 if {$violations} {
     error "route: the branches leave $violations router violations"
 }
