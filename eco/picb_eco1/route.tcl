@@ -174,36 +174,6 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {[dict exists $junctions [$net getName]]} {
-        foreach junction [dict get $junctions [$net getName]] {
-            lassign $junction name x y
-            set best ""
-            foreach item $shapes {
-                lassign $item rect layers is_via
-                if {$is_via || $layers ni {Metal2 Metal3}} continue
-
-                # Not on a piece that reaches a pin the net loses
-                set near_cut 0
-                foreach pin $pins {
-                    lassign $pin px1 py1 px2 py2
-                    if {[overlaps $rect [list [expr {$px1 - $cut_clearance}] [expr {$py1 - $cut_clearance}] \
-                            [expr {$px2 + $cut_clearance}] [expr {$py2 + $cut_clearance}]]]} {
-                        set near_cut 1
-                    }
-                }
-                if {$near_cut} continue
-                set distance [rect_distance $rect $x $y]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $item]
-                }
-            }
-            if {$best eq ""} {
-                error "route: [$net getName] has no Metal2 or Metal3 wire to join"
-            }
-            lappend joints [list $name {*}[lrange [lindex $best 1] 0 2] [$net getName]]
-        }
-    }
-    set net_joints [lmap joint $joints { if {[lindex $joint 4] eq [$net getName]} { set joint } else continue }]
     # A start net's Metal2 pieces that end on a cut pin go with its via, and
     # so does a Via2 at their other end, or stacked on the cut via, that no
     # other Metal2 of the net meets
@@ -240,6 +210,96 @@ foreach net [$block getNets] {
         }
     }
 
+    # The shapes that still reach the driver once the cuts are made: a branch
+    # joins only those, since a cut may leave a piece of the net floating
+    set removed [concat $trimmed $cut_vias]
+    foreach item $shapes {
+        lassign $item rect layers is_via
+        foreach pin $pins {
+            if {[lindex $layers 0] eq "Metal1" && !$is_via && [overlaps $rect $pin]} {
+                lappend removed $rect
+            }
+        }
+    }
+    set reached {}
+    if {[dict exists $junctions [$net getName]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [$iterm getBBox]
+                set driver [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$driver eq ""} {
+            error "route: [$net getName] has no driver"
+        }
+        set live {}
+        foreach item $shapes {
+            if {[lsearch -exact $removed [lindex $item 0]] < 0} {
+                lappend live $item
+            }
+        }
+        set front {}
+        for {set index 0} {$index < [llength $live]} {incr index} {
+            foreach {piece layer} [lindex $live $index 3] {
+                if {$layer eq "Metal1" && [touches $piece $driver]} {
+                    lappend front $index
+                    break
+                }
+            }
+        }
+        set seen $front
+        while {[llength $front]} {
+            set next {}
+            foreach index $front {
+                foreach {piece layer} [lindex $live $index 3] {
+                    for {set other 0} {$other < [llength $live]} {incr other} {
+                        if {[lsearch -exact $seen $other] >= 0} continue
+                        foreach {other_piece other_layer} [lindex $live $other 3] {
+                            if {$other_layer eq $layer && [touches $piece $other_piece]} {
+                                lappend seen $other
+                                lappend next $other
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+        set reached [lmap index $seen { lindex $live $index 0 }]
+    }
+
+    if {[dict exists $junctions [$net getName]]} {
+        foreach junction [dict get $junctions [$net getName]] {
+            lassign $junction name x y
+            set best ""
+            foreach item $shapes {
+                lassign $item rect layers is_via
+                if {$is_via || $layers ni {Metal2 Metal3} || [lsearch -exact $reached $rect] < 0} continue
+
+                # Not on a piece that reaches a pin the net loses
+                set near_cut 0
+                foreach pin $pins {
+                    lassign $pin px1 py1 px2 py2
+                    if {[overlaps $rect [list [expr {$px1 - $cut_clearance}] [expr {$py1 - $cut_clearance}] \
+                            [expr {$px2 + $cut_clearance}] [expr {$py2 + $cut_clearance}]]]} {
+                        set near_cut 1
+                    }
+                }
+                if {$near_cut} continue
+                set distance [rect_distance $rect $x $y]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $item]
+                }
+            }
+            if {$best eq ""} {
+                error "route: [$net getName] has no Metal2 or Metal3 wire to join that reaches its driver"
+            }
+            lappend joints [list $name {*}[lrange [lindex $best 1] 0 2] [$net getName]]
+        }
+    }
+    set net_joints [lmap joint $joints { if {[lindex $joint 4] eq [$net getName]} { set joint } else continue }]
     foreach item $shapes {
         lassign $item rect layers is_via
         set keep 1
@@ -247,6 +307,9 @@ foreach net [$block getNets] {
             # A trimmed Via2 keeps its Metal3 pad, so that Metal3 stays as drawn
             if {$is_via} {
                 foreach {piece layer} [lindex $item 3] {
+                    if {[llength $net_joints] && $layer eq "Metal3"} {
+                        dict lappend own_pieces [$net getName] [list $layer $piece]
+                    }
                     if {$layer eq "Metal3" && [overlaps $piece [list $west $south $east $north]]} {
                         odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
                         incr held
@@ -378,6 +441,7 @@ foreach {match kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
         incr own
     } else {
         incr violations
+        puts "route: $kind, $sources, $x1 $y1 $x2 $y2 on $layer"
     }
 }
 if {$violations + $own != [regexp -all {violation type} $text]} {

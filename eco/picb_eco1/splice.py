@@ -288,8 +288,10 @@ def on_segment(point, start, end):
 
 def rooted(name, own, branch, vias):
     """The branch's pieces in an order that grows it from its net: each path
-    starts on a point or wire where the net or an earlier path already is, as
-    the router writes its own, so that the layout's reader joins it."""
+    starts on a point where the net or an earlier path already has a vertex,
+    as the router writes its own, so that the layout's reader joins it. A net
+    wire that the branch meets in its middle is split there."""
+    own_atoms = [atom for statement in own for atom in atoms(statement, vias)]
     branch_atoms = [atom for statement in branch for atom in atoms(statement, vias)]
 
     def ends_of(atom):
@@ -300,22 +302,28 @@ def rooted(name, own, branch, vias):
             return [(atom[2][0], bottom), (atom[2][0], top)]
         return [(atom[2][0], atom[1])]
 
+    def wire_tokens(layer, start, end):
+        return [layer, "(", str(start[0]), str(start[1]), ")", "(", str(end[0]), str(end[1]), ")"]
+
     points = set()
-    wires = []
-
-    def grow(atom):
+    for atom in own_atoms:
         points.update(ends_of(atom))
-        if atom[0] == "wire":
-            wires.append((atom[1], atom[2][0], atom[2][1]))
 
-    def meets(node):
-        if node in points:
-            return True
-        return any(layer == node[1] and on_segment(node[0], start, end) for layer, start, end in wires)
-
-    for statement in own:
-        for atom in atoms(statement, vias):
-            grow(atom)
+    # Split the net's wires where a branch node lies inside one
+    for atom in branch_atoms:
+        for node in ends_of(atom):
+            if node in points:
+                continue
+            for number, wire in enumerate(own_atoms):
+                if wire[0] != "wire" or wire[1] != node[1]:
+                    continue
+                start, end = wire[2]
+                if on_segment(node[0], start, end) and node[0] not in (start, end):
+                    own_atoms[number:number + 1] = [
+                        ("wire", wire[1], [start, node[0]], wire_tokens(wire[1], start, node[0])),
+                        ("wire", wire[1], [node[0], end], wire_tokens(wire[1], node[0], end))]
+                    points.add(node)
+                    break
 
     ordered = []
     left = list(branch_atoms)
@@ -323,23 +331,23 @@ def rooted(name, own, branch, vias):
         grown = False
         for atom in list(left):
             nodes = ends_of(atom)
-            touching = [node for node in nodes if meets(node)]
+            touching = [node for node in nodes if node in points]
             if not touching:
                 continue
             if atom[0] == "wire":
                 start, end = atom[2] if (atom[2][0], atom[1]) in touching else atom[2][::-1]
-                ordered.append([atom[1], "(", str(start[0]), str(start[1]), ")", "(", str(end[0]), str(end[1]), ")"])
+                ordered.append(wire_tokens(atom[1], start, end))
             elif atom[0] == "via":
                 point = atom[2][0]
                 ordered.append([touching[0][1], "(", str(point[0]), str(point[1]), ")", atom[1]])
             else:
                 ordered.append(atom[3])
-            grow(atom)
+            points.update(nodes)
             left.remove(atom)
             grown = True
         if not grown:
             raise SystemExit(f"splice: branch {name} has {len(left)} pieces that do not reach its net")
-    return own, ordered
+    return [atom[3] for atom in own_atoms], ordered
 
 
 def read_via_pads(lef_path):
