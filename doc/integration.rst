@@ -13,8 +13,10 @@ registers.
 The block comes in two configurations of the same RTL: pic, with four replica
 lanes, and pic6, with six. Both have the top ``pic`` with the same ports,
 clocks, modes and pin order, so a chip takes either one. pic6_eco1 is pic6
-with a functional ECO, and pic140 is pic closed at 140 MHz. This document
-describes pic, and the last sections give what differs in the others.
+with a functional ECO, and pic140 is pic closed at 140 MHz. picb is pic laid
+out again with spare cells for metal-only changes, and picb_eco1 is picb with
+the first of them. This document describes pic, and the last sections give
+what differs in the others.
 
 
 Hand-off views
@@ -611,7 +613,7 @@ Its abstract is picb's: check-views holds its LEF's class, size and pins, its
 pin-order file and its DEF's outline and pins to picb's views. The scan chains
 and the clock tree are picb's, since the ECO uses no spare flop.
 
-The ECO uses seven spares of picb (run 24), and pic_spares.txt in its
+The ECO uses eight spares of picb (run 24), and pic_spares.txt in its
 hand-off lists them as used and leaves them out of the free inventory.
 Sign-off's frozen check holds the cells, their places, the clock tree and
 every layer from Via3 up to picb's final layout, so the masks that change are

@@ -1314,12 +1314,20 @@ Gate                Spare type    Inputs
 ones_0 to ones_3    NAND4         dropped[4k+3:4k], k = 0 to 3
 all_ones            NOR4          ones_0 to ones_3
 any_zero            INV           all_ones
-enable              AND2          the old enable, any_zero; drives both GATE pins
+drop                BUF           the old enable
+enable              AND2          drop, any_zero; drives both GATE pins
 ==================  ============  ================================================
+
+The buffer is there for the antenna rule. The old enable reaches the clock
+gates over long Metal4 and Metal5 routes, which the two GATE inputs shared;
+on the AND2's input alone their area gave a ratio of 210 against the rule's
+200 in a trial. The buffer's input gate is 3.8 times the AND2's, and the
+antenna check of run 24 passes.
 
 eco/picb_eco1/layout.tcl finds the count registers by their RTL names and the
 clock gates back through the tree, binds each gate to the nearest free spare
-of its type, in the order of the table, and moves the connections.
+of its type, in the order of the table (the buffer after the AND2, near it),
+and moves the connections.
 eco/picb_eco1/route.tcl routes the branches in a scratch session and
 eco/picb_eco1/splice.py joins them to the patched layout; it also closes the
 small gaps, under the spacing rule, that a branch leaves beside its own net's
@@ -1332,9 +1340,15 @@ Goals
 
 No cell is added, removed, moved or resized. The nets that change are the
 sixteen count nets, each with a new branch to a NAND4; the old enable, which
-loses the two GATE pins and gains a branch to the AND2; the seven new nets of
-the table; and the tie nets that lose a used spare's inputs, at most two for
-each of the at most seven clusters the gates come from. signoff/picb_eco1.toml
-holds nets_rerouted to 16 + 1 + 7 + 14 = 38, and its [frozen] table holds
-base_layers, placement, clock_tree, ports, pins, pin_order and outline, and
-every layer from Via3 up.
+loses the two GATE pins and gains a branch to the buffer; the eight new nets
+of the table; and the tie nets that lose a used spare's inputs, at most two
+for each of the at most eight clusters the gates come from.
+signoff/picb_eco1.toml holds nets_rerouted to 16 + 1 + 8 + 16 = 41, and its
+[frozen] table holds base_layers, placement, clock_tree, ports, pins,
+pin_order and outline, and every layer from Via3 up.
+
+Where a cut pin was a point that a start net's route passed through, the
+route beyond it is left floating: the old enable keeps its Metal4 and Metal5
+routes to the two clock gates as metal that reaches no pin. route.tcl traces
+each start net from its driver through the shapes that the cuts leave and
+joins a branch only to those.

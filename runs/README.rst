@@ -232,6 +232,25 @@ last pass.
      - not run
      - not run
      - not run
+   * - 23 picb, pic's layout with 102 spare clusters, whole sign-off
+     - e199364
+     - sign-off PASS, own checks pass, spare check and its fault tests
+     - +1.195
+     - 0
+     - +0.081
+     - 9 gcells over capacity by 1 or 2 (route_congestion.rpt)
+     - 0
+     - 978,430
+   * - 24 picb_eco1, DROPPED saturates, metal-only ECO on picb's spares,
+       whole sign-off
+     - 6021d80
+     - sign-off PASS with frozen check and goals, own checks pass
+     - +1.195
+     - 0
+     - +0.081
+     - not run (scratch session routed the branches)
+     - 0
+     - 978,430 (picb's cells)
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -270,4 +289,12 @@ still counted the port drivers. 20-views-drivers.rst is the hand-off views
 written without them, with 20-views-check.txt and 20-views-compare.txt
 (written by views/compare_views.py). 21-release.rst is release 1.3 as made
 again from 3eab66c, with 21-release-excerpt.txt. 22-code-wait.txt is the
-code-read bench's output in CI.
+code-read bench's output in CI. 23-picb.rst is picb's layout with spare
+cells and its sign-off, with 23-signoff-excerpt.txt, 23-worst-paths.txt and
+23-spares.txt (written by the spare check); picb.png is its layout with the
+spares marked, drawn by spares/picture.py. spares/trial.tcl is the trial take
+of every spare type that row S3 of doc/design_review.rst names. 24-picb-eco1.rst
+is picb ECO 1 and its sign-off, with 24-signoff-excerpt.txt,
+24-spare-paths.txt (written by eco/spare_paths.tcl) and 24-gds-layers.txt
+(written by eco/gds_layers.py); picb_eco1.png is the ECO's area with the used
+spares and the new wiring marked.

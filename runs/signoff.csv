@@ -63,3 +63,35 @@ pic6_eco1,setup_slack_ns,1.07253
 pic6_eco1,synth_cells,41318
 pic6_eco1,timed_endpoints,45442
 pic6_eco1,wire_length_um,2.99639e+06
+picb,bench_block_interval,4214
+picb,bench_workload_end_ns,401073
+picb,bench_workload_start_ns,91432
+picb,cell_area_um2,978430
+picb,core_area_um2,2.38268e+06
+picb,die_area_um2,2.57409e+06
+picb,excepted_endpoints,688
+picb,exceptions,8
+picb,hold_slack_ns,0.081294
+picb,max_delays_ns,58.6957
+picb,period_ns,8.6957
+picb,power_mw,37.4002
+picb,setup_slack_ns,1.19525
+picb,synth_cells,36058
+picb,timed_endpoints,40658
+picb,wire_length_um,2.70506e+06
+picb_eco1,bench_block_interval,4214
+picb_eco1,bench_workload_end_ns,401073
+picb_eco1,bench_workload_start_ns,91432
+picb_eco1,cell_area_um2,978430
+picb_eco1,core_area_um2,2.38268e+06
+picb_eco1,die_area_um2,2.57409e+06
+picb_eco1,excepted_endpoints,688
+picb_eco1,exceptions,8
+picb_eco1,hold_slack_ns,0.081294
+picb_eco1,max_delays_ns,58.6957
+picb_eco1,period_ns,8.6957
+picb_eco1,power_mw,37.4008
+picb_eco1,setup_slack_ns,1.19525
+picb_eco1,synth_cells,35958
+picb_eco1,timed_endpoints,40658
+picb_eco1,wire_length_um,2.70635e+06

@@ -61,7 +61,7 @@ def main():
             raise SystemExit(f"picture: no cell {master} in the GDS")
         box = cell.bbox()
         shape = db.Box(int(x / dbu), int(y / dbu), int(x / dbu) + box.width(), int(y / dbu) + box.height())
-        top.shapes(used_layer if name in used else free_layer).insert(shape.enlarged(int(4 / dbu)))
+        top.shapes(used_layer if name in used else free_layer).insert(shape.enlarged(int(1 / dbu)))
 
     if args.start_gds:
         start = db.Layout()
@@ -70,7 +70,7 @@ def main():
         for number in (10, 30):
             mine = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
             theirs = db.Region(start.top_cell().begin_shapes_rec(start.layer(number, 0)))
-            top.shapes(new_layer).insert((mine - theirs).sized(int(1.5 / dbu)))
+            top.shapes(new_layer).insert((mine - theirs).sized(int(0.4 / dbu)))
 
     marked = args.out + ".oas"
     layout.write(marked)
