@@ -346,6 +346,11 @@ def rooted(name, own, branch, vias):
             left.remove(atom)
             grown = True
         if not grown:
+            # A patch (RECT) only widens metal already drawn, so one whose
+            # anchor is no vertex goes last
+            if all(atom[0] == "rect" for atom in left):
+                ordered.extend(atom[3] for atom in left)
+                break
             raise SystemExit(f"splice: branch {name} has {len(left)} pieces that do not reach its net")
     return [atom[3] for atom in own_atoms], ordered
 
