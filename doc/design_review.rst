@@ -420,8 +420,11 @@ runs/).
      - The flow draws the tie wiring itself, a Metal2 trunk and one Via1 and
        stub a pin, held through routing, so every input is a leaf.
      - checks/spares.py on picb's final DEF and its fault tests (run 23),
-       and on picb_eco1's with the used spares (run 24); the router's rule
-       check of the ECO's spliced layout (run 24).
+       and on picb_eco1's with the used spares (run 24); a trial take of one
+       spare of each of the 12 types on run 23's layout, every input cut from
+       its tie and routed, through the router's rule check of the spliced
+       layout with no violation (runs/23-spare-trial.txt), and the same
+       check of the ECO's layout (run 24).
    * - S4
      - Spares placed after global placement are neither counted in the
        starting utilization nor on the chains, and splicing them in later

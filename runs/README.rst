@@ -275,8 +275,8 @@ pic.png is the routed layout of runs 10 and 11 and pic6.png that of run 13,
 both drawn small without the signal wires by flow/picture.tcl (make
 picture), and place_congestion.png the congestion map after placement of run
 10's build. signoff.csv holds the main figures of run 10 (rows pic), run 13 (rows
-pic6), run 15 (rows pic6_eco1) and run 18 (rows pic140), recorded by
-sign-off. For the 140 MHz grade pic140, 17-budget.rst is the timing budget
+pic6), run 15 (rows pic6_eco1), run 18 (rows pic140), run 23 (rows picb)
+and run 24 (rows picb_eco1), recorded by sign-off. For the 140 MHz grade pic140, 17-budget.rst is the timing budget
 (17-budget-classes.txt, written by budget/classes.py from the tables of
 budget/synth_paths.tcl and sign-off, and 17-sram-liberty.txt, written by
 budget/sram_lib.py; budget/pic_run10_at140.toml is the sign-off configuration
@@ -293,8 +293,9 @@ code-read bench's output in CI. 23-picb.rst is picb's layout with spare
 cells and its sign-off, with 23-signoff-excerpt.txt, 23-worst-paths.txt and
 23-spares.txt (written by the spare check); picb.png is its layout with the
 spares marked, drawn by spares/picture.py. spares/trial.tcl is the trial take
-of every spare type that row S3 of doc/design_review.rst names. 24-picb-eco1.rst
+of every spare type that row S3 of doc/design_review.rst names, and
+23-spare-trial.txt its output on run 23's layout. 24-picb-eco1.rst
 is picb ECO 1 and its sign-off, with 24-signoff-excerpt.txt,
-24-spare-paths.txt (written by eco/spare_paths.tcl) and 24-gds-layers.txt
+24-spare-paths.txt (written by eco/spare_paths.tcl), 24-worst-paths.txt and 24-gds-layers.txt
 (written by eco/gds_layers.py); picb_eco1.png is the ECO's area with the used
 spares and the new wiring marked.
