@@ -1260,8 +1260,10 @@ Gates and tie cells are dont_touch, so that repair neither uses nor removes
 them. The flops are left free, since the tree builder must reach them. Each
 spare flop's clock pin is on its domain's clock port net before the tree is
 built (cfg_clk at u_reg_port's site, clk elsewhere), its reset pin on the
-reset net that most of that domain's registers share, its test enable on
-scan_en and its data input on a tie net. The flops are scan flops when the
+root that the domain's register resets trace back to through the synthesis
+buffers (the reset synchronizer's output), its test enable on scan_en and its
+data input on a tie net. Registers without a reset have their reset pin on a
+tie-high net, and are not counted in finding the root. The flops are scan flops when the
 chains are stitched, so they join the chains in location order and the chains
 stay even: seven clk chains of 1,322 or 1,323 and a cfg_clk chain of 135
 (pic: 1,312 to 1,313 and 133). An ECO that uses a flop connects only D and Q.
