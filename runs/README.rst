@@ -251,6 +251,25 @@ last pass.
      - not run (scratch session routed the branches)
      - 0
      - 978,430 (picb's cells)
+   * - 25 release 1.4, clean checkout, make release (all six configurations)
+     - c21c430
+     - sign-off --release, PASS for all six, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1), +0.659 (pic140), +1.195 (picb,
+       picb_eco1)
+     - 0
+     - +0.052, +0.059, +0.061, +0.085, +0.081, +0.081
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430
+   * - 26 CI with the picb and picb_eco1 steps, 25 steps
+     - d011b31
+     - all 25 steps pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -298,4 +317,5 @@ of every spare type that row S3 of doc/design_review.rst names, and
 is picb ECO 1 and its sign-off, with 24-signoff-excerpt.txt,
 24-spare-paths.txt (written by eco/spare_paths.tcl), 24-worst-paths.txt and 24-gds-layers.txt
 (written by eco/gds_layers.py); picb_eco1.png is the ECO's area with the used
-spares and the new wiring marked.
+spares and the new wiring marked. 25-release.rst is release 1.4, with
+25-release-excerpt.txt, and 26-ci.txt CI's step lines on d011b31.
