@@ -261,9 +261,9 @@ last pass.
      - 0
      - 0
      - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430
-   * - 26 CI with the picb and picb_eco1 steps, 25 steps
-     - d011b31
-     - all 25 steps pass
+   * - 26 CI with the picb and picb_eco1 steps, alone
+     - 13bfbcd
+     - all 24 steps pass in 17 min 45 s
      - not timed
      - not timed
      - not timed
@@ -318,4 +318,4 @@ is picb ECO 1 and its sign-off, with 24-signoff-excerpt.txt,
 24-spare-paths.txt (written by eco/spare_paths.tcl), 24-worst-paths.txt and 24-gds-layers.txt
 (written by eco/gds_layers.py); picb_eco1.png is the ECO's area with the used
 spares and the new wiring marked. 25-release.rst is release 1.4, with
-25-release-excerpt.txt, and 26-ci.txt CI's step lines on d011b31.
+25-release-excerpt.txt, and 26-ci.txt CI's step lines on 13bfbcd.
