@@ -30,7 +30,10 @@ review of the plan's section on revision B and its metal-only ECO, before
 design work, by a reviewer who had the specification's requirements, the
 plan, pic's locked limits and the project's flow, documents and run records.
 Row B1 is our own check of picb's floorplan before its layout was signed off:
-a trial of the ECO stage on the first placed and routed picb found it. Every
+a trial of the ECO stage on the first placed and routed picb found it. Rows
+C1 to C5 come from a review of the plan's section on revision C, low power,
+before design work, and row C6 is our own check of picc's floorplan and clock
+tree before its layout was signed off. Every
 fix is in PIC specification and plan, PIC ports and registers, the
 integration notes, the ECO's patches, pic140's variant files and settings, or
 picb's flow settings.
@@ -447,3 +450,74 @@ runs/).
        to fit there.
      - The ECO stage of run 24, whose branches reach every pin they need
        with no router violation.
+   * - C1
+     - Preloaded code words lost: a block starts with the lane's load and its
+       first two code words return in the next cycles, while neither load
+       nor advance is high. Words on the lane's stage clock would keep the
+       previous block's words (or X after reset) while their valid bits,
+       on the free-running clock, rise, and every residual would be wrong.
+     - high
+     - The window's word registers sit behind a gate of their own that opens
+       on a load, a shift or a return (``load | shift | accept``).
+     - The locked bench's twelve runs on picc's RTL and both netlists
+       (sign-off, run 28); the window's proof against picb ECO 1's module
+       (equiv-variants) and its fault run; the gate monitor's count for
+       each word gate.
+   * - C2
+     - Pipeline drain cut: gates open only while advance is high lose the
+       lanes' last three replicas, the combiner's last eight samples and the
+       last residual words, and valid bits behind the same gates would stop
+       the canceller. A bound of 1,024 plus the load fails a correct lane.
+     - high
+     - Each stage is enabled on the valid of the sample it takes (lane on
+       advance and its delays of 1 to 3, combiner on 4 to 8, canceller on
+       its own valids); valid bits and control state stay on the
+       free-running tree; the monitor's counts are derived per gate.
+     - The locked bench (block interval and residual checks in every run),
+       the latency check (10 cycles), and the gate monitor with its fault
+       test (one stage gate's enable tied high), run 28.
+   * - C3
+     - ECO 1 against the proofs and the bench: a variant of pic_estimate_in
+       written from rtl/ loses the saturation, one carrying it fails a proof
+       against pic's module, and the locked bench has no dropped run.
+     - high
+     - picc builds on picb ECO 1's patched copy (RTL, model, bench, cases),
+       proves its variants against that copy's modules with that copy's file
+       list, and runs picb_eco1's bench list with the dropped run.
+     - equiv-variants in make signoff; the dropped run on picc's RTL and
+       both netlists in sign-off's bench (run 28).
+   * - C4
+     - Area band: picb enters the floorplan at 735,937 um2, 4,004 um2 below
+       the band's top and 19,823 um2 above its bottom, and neither a larger
+       nor a smaller outline is allowed.
+     - medium
+     - The net change was budgeted from picb's synthesis before the RTL
+       changed (run 27, about +2,400 um2 at most); picc keeps pic's outline
+       and pins with no fallback.
+     - picc's first synthesis (+1,282 um2) and the floorplan check with the
+       spares counted: 737,216 um2, starting utilization 54.39% (run 28).
+   * - C5
+     - Levers that save nothing: larger clusters break the fanout limit of 8
+       on clocks, memory enables are already reads and writes, operand
+       isolation saves nothing that is counted, correlator gates close for
+       about 2% of their cycles, and the target is 7.4 mW below picb.
+     - high
+     - Memory enables and operand isolation are left out; the tree keeps
+       8-sink clusters and takes smaller buffers and fewer levels; the 7.4
+       mW were budgeted per lever from picb's per-instance power before the
+       RTL changed.
+     - Power by group and unit for picb (run 27) and picc (run 28), and the
+       clock-tree figures beside picb's (run 28).
+   * - C6
+     - picc's floorplan and clock tree, checked by us before its layout was
+       signed off: the gated subtrees are balanced against the free ones
+       only coarsely, so skew, hold at the gated stages and the macro clock
+       leads could move; a gate's enable must settle before its latch
+       closes.
+     - medium
+     - The floorplan is picb's with the same spares; the tree's settings are
+       in flow/picc.tcl; every enable is a register output or a small
+       function of register outputs, timed by sign-off as a clock-gating
+       check.
+     - The floorplan check (737,216 um2, 54.39%), the clock-tree check and
+       sign-off's timing with its gating checks at both corners (run 28).

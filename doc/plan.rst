@@ -1354,3 +1354,163 @@ route beyond it is left floating: the old enable keeps its Metal4 and Metal5
 routes to the two clock gates as metal that reaches no pin. route.tcl traces
 each start net from its driver through the shapes that the cuts leave and
 joins a branch only to those.
+
+Revision C, low power
+=====================
+
+picc is the next base-layer revision after picb. It keeps pic's limits at
+115 MHz, pic's outline, pins and band split, picb's spare clusters, flow and
+checks, and carries picb ECO 1's function (DROPPED saturates at 0xFFFF). Its
+own change is power: at most 30.0 mW on the workload, measured as pic's is
+(the locked bench's workload run on the final netlist, functional mode,
+typical corner, whole run, extracted parasitics), against picb's 37.4 mW.
+signoff/picc.limits.toml holds that measurement and the goal.
+
+Where the power goes
+--------------------
+
+Run 27 breaks picb's 37.4 mW down by group and by unit from sign-off's
+per-instance table: 13.9 mW in the clock network (2,657 buf_4 alone draw
+7.3 mW), 19.3 mW in the registers, 3.7 mW in logic, 0.5 mW in the macros.
+Three things stand out. The replica lanes' gates open for the whole block
+(0.766 of the workload run) while a sample passes in 0.178 of it. The
+combiner and most of the canceller have no gate at all. The estimate
+receiver's 329 inferred gates open in under 0.3% of the cycles, but they are
+leaves of the free-running tree, so the tree that feeds their clock pins draws
+2.95 mW for nothing.
+
+Levers
+------
+
+The levers and their expected savings (run 27) are:
+
+==================================================  ============
+Lever                                               Expected mW
+==================================================  ============
+1. Gating by sample valid                           5.27
+2. Held banks behind gates                          0.97
+3. Gates at the root of their subtrees              2.08
+4. A tree built for power                           about 1.0
+Sum                                                 about 9.3
+==================================================  ============
+
+Gating by sample valid. A stage's registers take a clock edge only in the
+cycle in which a sample enters the stage. The enables follow the canceller's
+advance down the pipeline through valid flops on the free-running tree, so
+the pipeline still fills and drains and the latency (10 cycles) and the block
+interval do not change. A replica lane's NCOs advance on ``load | (active &
+advance)``, its four stages on ``active & advance`` and that signal delayed
+by 1, 2 and 3 cycles. The combiner's five stages take advance delayed by 4 to
+8 cycles, which is where the lanes' replicas of a sample arrive. The
+canceller's select, subtract and saturate stages take the valid of the
+sample they capture (``word_first | word_more``, ``select_valid``,
+``diff_valid``), the even pair and the packed word the even and odd halves of
+``sat_valid``. A code window's word registers take a word on its return and
+on a shift (``load | shift | accept``), not on the lane's advance, because
+the first two words of a block return before the lane advances.
+
+Held banks behind gates. The estimate receiver's two band data registers
+(64 bits each) took the beat in every cycle and are now clocked only for a
+strong or weak band write. The residual buffers' address and data flops in
+the canceller are clocked only for that buffer's next access.
+
+Gates at the root of their subtrees. One gate in the estimate receiver opens
+for any staging write and feeds the staging banks, whose own inferred field
+gates now sit below it, and another opens on a push and feeds the queue. The
+tree below a closed root gate is still. In layout the tree builder grows each
+gated clock's subtree from its gate, and the gate is placed among its
+registers by the placer.
+
+A tree built for power. IHP's fanout limit of 8 binds the clock nets, so
+clusters stay at 8 sinks. The tree takes smaller buffers where the load
+allows and fewer levels, within the clock slew limit and a skew that hold and
+the macro clock leads can take (flow/picc.tcl).
+
+Left out on purpose: the correlator lanes run in 97% of a block, so sample
+gating would close them for about 2% of their cycles. The memories' enables
+are already registered reads and writes, and operand isolation saves nothing
+that the measurement counts, since idle operands are held and glitches are not
+counted.
+
+Gates
+-----
+
+Every gate is an instance of pic_clock_gate (sg13g2_slgcp_1) with its test
+enable on scan_en. Each enable is a register output or a small function of
+register outputs, computed in the cycle before the edge that it passes, so a
+latch-based gate sees it settled well ahead of the clock's rising edge. In
+shift mode scan_en opens every gate, so every register behind a gate stays on
+its domain's chain and shifts at every edge.
+
+=========================================  ======================================  ===============================
+Gate                                       Enable                                  Registers
+=========================================  ======================================  ===============================
+``gen_lane[i].u_lane.u_gate_nco``          ``load | active & advance``             NCO phases, rates, constants
+``gen_lane[i].u_lane.u_window.u_gate_words``  ``load | shift | accept``            window words and index
+``gen_lane[i].u_lane.u_gate_stage1``       ``active & advance`` (step 0)           sine, cosine, chip
+``gen_lane[i].u_lane.u_gate_stage2`` to 4  step 0 delayed by 1 to 3                chip applied, products, replica
+``u_combiner.u_gate_stage1`` to 5          advance delayed by 4 to 8               pairs, quads, sum, product, round
+``u_canceller.u_gate_select``              ``word_first | word_more``              raw sample select
+``u_canceller.u_gate_diff``                ``select_valid``                        difference and index
+``u_canceller.u_gate_sat``                 ``diff_valid``                          saturated pair and index
+``u_canceller.u_gate_pair``                ``sat_valid & !sat_index[0]``           even pair
+``u_canceller.u_gate_pack``                ``sat_valid & sat_index[0]``            packed word and address
+``u_canceller.u_gate_memory0``, 1          the buffer's next write or read          address and data input flops
+``u_estimate_in.u_gate_queue``             ``push``                                four queue entries
+``u_estimate_in.u_gate_band1``, 2          a strong or weak band write             band data registers
+``u_estimate_in.u_gate_staging``           any staging write enable                staging banks (field gates)
+``gen_corr[j].u_corr.u_clock_gate``        as in pic                               correlator lane
+=========================================  ======================================  ===============================
+
+A gate that never closes costs only power, and no function test sees it. The
+gate monitor (checks/gate_monitor) counts each gate's open cycles in each
+block of the workload run and fails when one opens more often than its planned
+count, which checks/gate_counts.txt derives from the pipeline. A replica lane's
+stage gates need its 1,024 steps. The NCO gate needs those plus the load, the
+word gate the load, the two returns of the preloaded words and one shift and
+one return for each code word that the phase crosses.
+
+Proofs
+------
+
+picc's sources are picb ECO 1's patched copy (RTL, model, bench and cases,
+built by ``make CONFIG=picb_eco1 source``), with the variant files of
+variants/picc/ named in designs/picc.json in place of the modules of the same
+names; rtl/ does not change. The variant of pic_estimate_in carries ECO 1's
+saturation.
+
+================================  ===================================================
+Variant                           How it is covered
+================================  ===================================================
+pic_code_window                   eqcheck against the copy's module (equiv-variants)
+pic_replica_lane                  bench: stage registers now hold between samples
+pic_combiner                      bench: stage registers now hold between samples
+pic_canceller                     bench: stage, address and data registers hold
+pic_estimate_in                   bench: band registers hold between writes
+pic                               bench: wiring of the gates' enables and scan_en
+================================  ===================================================
+
+The code window keeps every register's next state: its words change only on a
+load, a shift or a return, which is when its gate opens. ``make CONFIG=picc
+equiv-variants`` proves it equal to the copy's module, register by register,
+with scan_en held low and both the free-running and the lane clock named, and
+``equiv-variants-fault`` shows the proof failing on a copy whose gate misses
+the returns. The replica lane's old gate opened on ``active | load``, so a
+return to a lane that is neither enabled nor loading would be taken by the
+variant and not by picb; the window's assertion that a word is accepted only
+by an active or loading lane holds in every bench run. The other variants let
+registers hold where they used to load a value that nothing read, so they are
+not equivalent to the copy's modules and the bench covers them: the locked
+bench's twelve runs with picb ECO 1's dropped run in the place of random seed
+2, on the RTL and on both netlists in sign-off.
+
+Area
+----
+
+With picb's spares the 54% band (plus or minus 0.5%) leaves picc between
+716,114 and 739,941 um2 at the floorplan, against picb's 735,937 um2. The
+levers add about 38 gates (30.8 um2 each) and about 20 valid flops, and take
+away one gate in each replica lane: about +2,400 um2 at most, inside the band.
+picc keeps pic's outline and pins in any case. A saving past the lower edge
+would be recorded with its starting utilization, and nothing would be added
+to fill it.
