@@ -4,7 +4,8 @@
 # eqcheck takes a gate netlist as its second design, so the variant is
 # synthesized, and two proofs must pass: the reference RTL against that
 # netlist, and the variant's own RTL against it. The other sources come from
-# rtl/files.f, with the reference file left out of it.
+# the reference's file list (PIC_REFERENCE_LIST, default rtl/files.f), with the
+# reference file left out of it.
 # --expect-difference turns the verdict round for a deliberately wrong copy:
 # exit 0 only when the first proof ends with a counterexample.
 set -u
@@ -22,7 +23,8 @@ reference=$(realpath "$1") || exit 4
 variant=$(realpath "$2") || exit 4
 module=$3
 run=$4
-for file in "$reference" "$variant" "$root/rtl/files.f"; do
+list=$root/${PIC_REFERENCE_LIST:-rtl/files.f}
+for file in "$reference" "$variant" "$list"; do
     [ -f "$file" ] || { echo "equiv_variant: $file is missing" >&2; exit 4; }
 done
 
@@ -46,12 +48,34 @@ mkdir -p "$run/in"
 
 # Source lists: the release's, with the reference or the variant in its place
 others=""
-for word in $(sed -e 's#//.*##' -e 's/\#.*//' "$root/rtl/files.f"); do
+for word in $(sed -e 's#//.*##' -e 's/\#.*//' "$list"); do
     path=$(realpath "$root/$word")
     [ "$path" = "$reference" ] || others="$others $path"
 done
 golden_sources="$others $reference"
 variant_sources="$others $variant"
+
+# A variant may add test inputs (PIC_VARIANT_HELD, such as scan_en=0). The
+# reference then sits in a wrapper with the variant's ports, and the proof
+# holds those inputs at their functional values.
+held=""
+if [ -n "${PIC_VARIANT_HELD:-}" ]; then
+    python3 - "$reference" "$variant" "$module" "$run/in/reference_wrapped.sv" <<'EOF' || exit 4
+import re, sys
+reference, variant, module, out = sys.argv[1:]
+ref = open(reference).read()
+var = open(variant).read()
+start = var.index(f'module {module}')
+header = var[start:var.index('\n);', start) + 3]
+params = re.findall(r'parameter\s+(?:int\s+|logic\s+(?:\[[^\]]*\]\s*)?)?(\w+)\s*=', header)
+inner = re.sub(rf'\bmodule\s+{module}\b', f'module {module}_reference', ref, count=1)
+binding = ', '.join(f'.{p}({p})' for p in params)
+body = f'\n  {module}_reference ' + (f'#({binding}) ' if params else '') + 'u_reference (.*);\n\nendmodule\n'
+open(out, 'w').write(inner + '\n' + header + '\n' + body)
+EOF
+    golden_sources="$others $run/in/reference_wrapped.sv"
+    held="constants: {$(echo "$PIC_VARIANT_HELD" | sed 's/=/: /g')}"
+fi
 
 # Word-level references of both modules
 for side in golden variant; do
@@ -79,6 +103,12 @@ EOF
 gatesyn "$run/in/synth.tcl" > "$run/synth.log" 2>&1 || { tail -5 "$run/synth.log"; exit 4; }
 [ -s "$run/in/net.v" ] || { echo "equiv_variant: no netlist written" >&2; exit 4; }
 
+# Clocks: clk, or the list in PIC_VARIANT_CLOCKS for a module that takes
+# another clock input too
+clock_list=$(printf "'%s', " ${PIC_VARIANT_CLOCKS:-clk} | sed 's/, $//')
+clock_rule=""
+[ "$(echo ${PIC_VARIANT_CLOCKS:-clk} | wc -w)" -gt 1 ] && clock_rule="control_rule: off"
+
 # One job each: the reference RTL, then the variant RTL, against the netlist.
 # The kit has no flip-flop with a set pin, so a register that resets to 1
 # stores its complement in the netlist and is paired as such, which the
@@ -96,12 +126,14 @@ polarity: either
 controls: plain
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clock_list]
+$clock_rule
 clock_gates: as_enables
 hints: ['in/hints']
 budget_wall_s: 1200
 threads: 4
 report_json: ${side}_report.json
+$held
 EOF
 done
 
