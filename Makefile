@@ -16,7 +16,7 @@
 # The compute clock's period comes from the configuration's design file and
 # reaches the constraints as PIC_CLK_PERIOD.
 
-CONFIGS := pic pic6 pic6_eco1 pic140 picb picb_eco1
+CONFIGS := pic pic6 pic6_eco1 pic140 picb picb_eco1 picc
 BOTH_GOALS := all handoff views checks signoff release
 
 ifeq ($(CONFIG),)
@@ -80,13 +80,33 @@ ECO_SOURCES := rtl tb model tests doc
 ECO_RUN := +test=dropped +seed=2
 SPARES := 1
 SPARES_USED = $(LAYOUT_DIR)/spares_used.txt
+else ifeq ($(CONFIG),picc)
+LANES := 4
+BUILD := build/picc
+DESIGN := designs/picc.json
+# picb ECO 1's patched copy, which that configuration's own make call keeps,
+# with the revision's variant files in place of some of its modules
+LIST_FROM_DESIGN := 1
+BASE_CONFIG := picb_eco1
+BASE_SOURCE := build/picb_eco1/source
+# Variants that keep every register's next state, proved against the copy's
+# module; the rest change when registers load and are covered by the bench
+PROVED_VARIANTS := variants/picc/pic_code_window.sv
+# Their gates take scan_en, which the proofs hold low
+export PIC_VARIANT_HELD := scan_en=0
+# The code window takes the lane clock as well
+export PIC_VARIANT_CLOCKS := clk lane_clk
+export PIC_DIE := 1407.15 1829.295
+ABSTRACT_OF := pic
+export PIC_CONFIG_SETTINGS := flow/picc.tcl
+SPARES := 1
 else
-$(error CONFIG is pic, pic6, pic6_eco1, pic140, picb or picb_eco1, not $(CONFIG))
+$(error CONFIG is pic, pic6, pic6_eco1, pic140, picb, picb_eco1 or picc, not $(CONFIG))
 endif
 
-# Settings that only pic140 and picb export, cleared for every other
+# Settings that only pic140, picb and picc export, cleared for every other
 # configuration, also in a make started from theirs
-ifeq ($(filter pic140 picb,$(CONFIG)),)
+ifeq ($(filter pic140 picb picc,$(CONFIG)),)
 PIC_DIE :=
 PIC_CONFIG_SETTINGS :=
 unexport PIC_DIE PIC_CONFIG_SETTINGS
@@ -121,8 +141,10 @@ RTL_FILES = $(STAMPS)/source
 endif
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-SPARE_FILES := $(if $(filter picb,$(CONFIG)),flow/spares.tcl flow/spare_clusters.txt)
-FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS) $(SPARE_FILES)
+SPARE_FILES := $(if $(filter picb picc,$(CONFIG)),flow/spares.tcl flow/spare_clusters.txt)
+# picc's settings start from picb's
+BASE_SETTINGS := $(if $(filter picc,$(CONFIG)),flow/picb.tcl)
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS) $(BASE_SETTINGS) $(SPARE_FILES)
 
 include checks/checks.mk
 
@@ -167,6 +189,14 @@ $(STAMPS)/files: $(DESIGN) FORCE
 $(RTL_LIST): $(STAMPS)/files
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) > $@
+endif
+
+# Sources that another configuration's patched copy provides
+ifneq ($(BASE_CONFIG),)
+.PHONY: base-source
+base-source:
+	$(MAKE) CONFIG=$(BASE_CONFIG) source
+$(filter $(BASE_SOURCE)/%,$(RTL_FILES)): base-source ;
 endif
 
 # Synthesis
@@ -328,24 +358,37 @@ equiv-synth: $(SYNTH_DIR)/pic.v
 equiv-place: $(LAYOUT_DIR)/place.odb
 	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v,$(BUILD)/equiv/place)
 
-# A speed grade's variant files, each proved equal to pic's module of its name,
-# and the proof seen to fail on a copy of the carrier NCO whose adder takes a
-# carry into bit 0
-VARIANTS := $(filter variants/%,$(RTL_FILES))
+# A configuration's variant files, each proved equal to the reference module
+# of its name (pic's, or for picc the patched copy's, with that copy's file
+# list), and the proof seen to fail on a damaged copy: for pic140 a carrier
+# NCO whose adder takes a carry into bit 0, for picc a code window whose word
+# gate misses the returns
+VARIANTS := $(or $(PROVED_VARIANTS),$(filter variants/%,$(RTL_FILES)))
+REFERENCE_RTL := $(if $(BASE_SOURCE),$(BASE_SOURCE)/rtl,rtl)
+export PIC_REFERENCE_LIST := $(REFERENCE_RTL)/files.f
 VARIANT_FAULT_DIR := $(BUILD)/equiv/variant_fault
+ifeq ($(CONFIG),picc)
+VARIANT_FAULT_MODULE := pic_code_window
+VARIANT_FAULT_EDIT := s/\.enable(load | shift | accept)/.enable(load | shift)/
+else
+VARIANT_FAULT_MODULE := pic_carrier_nco
+VARIANT_FAULT_EDIT := s/{generated\[9\]\[30:0\], 1'"'"'b0}/{generated[9][30:0], 1'"'"'b1}/
+endif
+VARIANT_FAULT_FILE := $(filter %/$(VARIANT_FAULT_MODULE).sv,$(VARIANTS))
 
-equiv-variants:
+equiv-variants: $(RTL_LIST)
 	@test -n "$(VARIANTS)" || { echo "$(CONFIG) has no variant files"; exit 1; }
 	@status=0; for variant in $(VARIANTS); do \
 	    module=$$(basename $$variant .sv); echo "equiv-variants: $$module"; \
-	    $(VARIANT_EQUIV) rtl/$$module.sv $$variant $$module $(BUILD)/equiv/variants/$$module || status=1; \
+	    $(VARIANT_EQUIV) $(REFERENCE_RTL)/$$module.sv $$variant $$module $(BUILD)/equiv/variants/$$module || status=1; \
 	done; exit $$status
 
-equiv-variants-fault:
+equiv-variants-fault: $(RTL_LIST)
 	@mkdir -p $(VARIANT_FAULT_DIR)
-	sed 's/{generated\[9\]\[30:0\], 1'"'"'b0}/{generated[9][30:0], 1'"'"'b1}/' variants/pic140/pic_carrier_nco.sv > $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv
-	@! cmp -s variants/pic140/pic_carrier_nco.sv $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv || { echo "equiv-variants-fault: the fault was not applied"; exit 1; }
-	$(VARIANT_EQUIV) --expect-difference rtl/pic_carrier_nco.sv $(VARIANT_FAULT_DIR)/pic_carrier_nco.sv pic_carrier_nco $(VARIANT_FAULT_DIR)/run
+	sed '$(VARIANT_FAULT_EDIT)' $(VARIANT_FAULT_FILE) > $(VARIANT_FAULT_DIR)/$(VARIANT_FAULT_MODULE).sv
+	@! cmp -s $(VARIANT_FAULT_FILE) $(VARIANT_FAULT_DIR)/$(VARIANT_FAULT_MODULE).sv || { echo "equiv-variants-fault: the fault was not applied"; exit 1; }
+	$(VARIANT_EQUIV) --expect-difference $(REFERENCE_RTL)/$(VARIANT_FAULT_MODULE).sv $(VARIANT_FAULT_DIR)/$(VARIANT_FAULT_MODULE).sv \
+	    $(VARIANT_FAULT_MODULE) $(VARIANT_FAULT_DIR)/run
 
 early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/early
@@ -355,7 +398,16 @@ ci-flow: place check-floorplan equiv-place early $(LAYOUT_DIR)/place.png
 
 # Testbench on an open simulator at the configuration's lane count, and the
 # lanes run at six and eight replica lanes
-ifeq ($(ECO_DIR),)
+ifneq ($(BASE_CONFIG),)
+# The patched copy's bench, run from the copy's root on a file list that
+# names the sources from /
+ABSOLUTE_LIST := $(BUILD)/bench_files.f
+$(ABSOLUTE_LIST): $(RTL_LIST)
+	sed 's#^#$(CURDIR)/#' $(RTL_LIST) > $@
+
+bench: $(ABSOLUTE_LIST)
+	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) $(BASE_SOURCE)/tb/run.sh $(CURDIR)/$(ABSOLUTE_LIST) $(CURDIR)/$(BUILD)/bench
+else ifeq ($(ECO_DIR),)
 bench:
 	BENCH_DEFINES=+define+PIC_REPLICA_LANES=$(LANES) tb/run.sh $(RTL_LIST) $(BUILD)/bench
 else
@@ -388,7 +440,12 @@ bench-eco-run-fault: $(START_LIST) $(RTL_LIST)
 	grep -h 'BENCH FAIL' $(BUILD)/eco_run_fault/*.log | head -1
 endif
 
-ifeq ($(ECO_DIR),)
+ifneq ($(BASE_CONFIG),)
+bench-lanes: $(ABSOLUTE_LIST)
+	for lanes in 6 8; do \
+	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes $(BASE_SOURCE)/tb/run.sh $(CURDIR)/$(ABSOLUTE_LIST) $(CURDIR)/$(BUILD)/bench$$lanes +test=lanes || exit 1; \
+	done
+else ifeq ($(ECO_DIR),)
 bench-lanes:
 	for lanes in 6 8; do \
 	    BENCH_DEFINES=+define+PIC_REPLICA_LANES=$$lanes tb/run.sh $(RTL_LIST) build/bench$$lanes +test=lanes || exit 1; \
