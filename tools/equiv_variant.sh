@@ -104,10 +104,15 @@ gatesyn "$run/in/synth.tcl" > "$run/synth.log" 2>&1 || { tail -5 "$run/synth.log
 [ -s "$run/in/net.v" ] || { echo "equiv_variant: no netlist written" >&2; exit 4; }
 
 # Clocks: clk, or the list in PIC_VARIANT_CLOCKS for a module that takes
-# another clock input too
-clock_list=$(printf "'%s', " ${PIC_VARIANT_CLOCKS:-clk} | sed 's/, $//')
+# another clock input too; a clock that the module has no input for is left out
+clocks=""
+for clock in ${PIC_VARIANT_CLOCKS:-clk}; do
+    grep -Eq "input +logic +$clock *[,)]?\$" "$reference" && clocks="$clocks $clock"
+done
+[ -n "$clocks" ] || { echo "equiv_variant: none of the clocks ${PIC_VARIANT_CLOCKS:-clk} is an input of $module" >&2; exit 4; }
+clock_list=$(printf "'%s', " $clocks | sed 's/, $//')
 clock_rule=""
-[ "$(echo ${PIC_VARIANT_CLOCKS:-clk} | wc -w)" -gt 1 ] && clock_rule="control_rule: off"
+[ "$(echo $clocks | wc -w)" -gt 1 ] && clock_rule="control_rule: off"
 
 # One job each: the reference RTL, then the variant RTL, against the netlist.
 # The kit has no flip-flop with a set pin, so a register that resets to 1
