@@ -470,10 +470,11 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 # Sign-off: the command on the final layout, then the project's own checks;
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
-# An ECO's own checks add the netlist change against its start,
-# and a speed grade's its variant proofs
+# An ECO's own checks add the netlist change against its start, a
+# configuration with variants their proofs, and picc the gate monitor
 OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff) $(if $(VARIANTS),equiv-variants equiv-variants-fault) \
-              $(if $(SPARES),check-spares $(if $(ECO_DIR),,check-spares-faults))
+              $(if $(SPARES),check-spares $(if $(ECO_DIR),,check-spares-faults)) \
+              $(if $(filter picc,$(CONFIG)),check-gate-monitor check-gate-monitor-fault)
 
 signoff: gds handoff picture check-power-sources
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status

@@ -91,3 +91,6 @@ check-spares: $(CHECK_DEF)
 
 check-spares-faults: $(CHECK_DEF)
 	PYTHONDONTWRITEBYTECODE=1 PIC_SPARES_OPTIONS="$(SPARES_OPTIONS)" $(CHECK_PYTHON) checks/test_spares.py
+
+# Clock-gate activity of a low-power revision against its planned counts
+include checks/gate_monitor.mk

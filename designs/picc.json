@@ -10,7 +10,7 @@
     "build/picb_eco1/source/rtl/pic_sincos.sv",
     "variants/picc/pic_code_window.sv",
     "variants/picc/pic_replica_lane.sv",
-    "build/picb_eco1/source/rtl/pic_correlator_lane.sv",
+    "variants/picc/pic_correlator_lane.sv",
     "variants/picc/pic_combiner.sv",
     "build/picb_eco1/source/rtl/pic_code_reader.sv",
     "build/picb_eco1/source/rtl/pic_sram_256x32.sv",

@@ -351,9 +351,11 @@ module pic_canceller
     end
   end
 
-  // The address and data flops of a buffer take a value only for its next access.
+  // A buffer's address flops take a value only for its next access, and its data flops only for its next write.
   logic memory0_clk;
   logic memory1_clk;
+  logic data0_clk;
+  logic data1_clk;
 
   pic_clock_gate u_gate_memory0 (
     .clk(clk),
@@ -369,13 +371,33 @@ module pic_canceller
     .gated_clk(memory1_clk)
   );
 
+  pic_clock_gate u_gate_data0 (
+    .clk(clk),
+    .enable(write0),
+    .scan_en(scan_en),
+    .gated_clk(data0_clk)
+  );
+
+  pic_clock_gate u_gate_data1 (
+    .clk(clk),
+    .enable(write1),
+    .scan_en(scan_en),
+    .gated_clk(data1_clk)
+  );
+
   always_ff @(posedge memory0_clk) begin
     res0_addr <= own0 ? pack_addr : res_read_addr;
-    res0_din <= pack_word;
   end
 
   always_ff @(posedge memory1_clk) begin
     res1_addr <= own1 ? pack_addr : res_read_addr;
+  end
+
+  always_ff @(posedge data0_clk) begin
+    res0_din <= pack_word;
+  end
+
+  always_ff @(posedge data1_clk) begin
     res1_din <= pack_word;
   end
 
