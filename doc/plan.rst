@@ -1411,8 +1411,10 @@ the first two words of a block return before the lane advances.
 
 Held banks behind gates. The estimate receiver's two band data registers
 (64 bits each) took the beat in every cycle and are now clocked only for a
-strong or weak band write. The residual buffers' address and data flops in
-the canceller are clocked only for that buffer's next access.
+strong or weak band write. The residual buffers' address flops in the
+canceller are clocked only for that buffer's next access, and their data
+flops only for its next write. The correlator lanes share the code window,
+so their window words sit behind the same word gate below the lane's gate.
 
 Gates at the root of their subtrees. One gate in the estimate receiver opens
 for any staging write and feeds the staging banks, whose own inferred field
@@ -1455,11 +1457,13 @@ Gate                                       Enable                               
 ``u_canceller.u_gate_sat``                 ``diff_valid``                          saturated pair and index
 ``u_canceller.u_gate_pair``                ``sat_valid & !sat_index[0]``           even pair
 ``u_canceller.u_gate_pack``                ``sat_valid & sat_index[0]``            packed word and address
-``u_canceller.u_gate_memory0``, 1          the buffer's next write or read          address and data input flops
+``u_canceller.u_gate_memory0``, 1          the buffer's next write or read          address input flops
+``u_canceller.u_gate_data0``, 1            the buffer's next write                 data input flops
 ``u_estimate_in.u_gate_queue``             ``push``                                four queue entries
 ``u_estimate_in.u_gate_band1``, 2          a strong or weak band write             band data registers
 ``u_estimate_in.u_gate_staging``           any staging write enable                staging banks (field gates)
 ``gen_corr[j].u_corr.u_clock_gate``        as in pic                               correlator lane
+``gen_corr[j].u_corr.u_window.u_gate_words``  ``load | shift | accept``           the lane's window words
 =========================================  ======================================  ===============================
 
 A gate that never closes costs only power, and no function test sees it. The

@@ -14,6 +14,11 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# A configuration may give the tree builder a looser slew aim than the
+# library's default; it stays in this session and never reaches the SDC
+if {[info exists cts_clock_slew]} {
+    set_max_transition -clock_path $cts_clock_slew [all_clocks]
+}
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
@@ -78,42 +83,87 @@ proc macro_lead {inst wrapper register_mean} {
     }
     return $least
 }
+# With a lean tree, a macro hung straight on a trunk net sits at its far end
+# behind a small buffer. Where a configuration names macro_clock_buffer, each
+# macro gets a buffer of its own, which joins the tree in its place.
+if {[info exists macro_clock_buffer]} {
+    set index 0
+    foreach {inst old_net} $macro_clocks {
+        incr index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
+        set box [[$inst findITerm A_CLK] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] - 4000}]
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block clknet_macro_$index]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm X] connect $buffer_net
+        [$inst findITerm A_CLK] connect $buffer_net
+        set macro_buffer($inst) $buffer
+    }
+    estimate_parasitics -placement
+}
 set register_mean 0.0
 set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
 foreach pin $register_pins {
     set register_mean [expr {$register_mean + [clock_arrival $pin slow]}]
 }
 set register_mean [expr {$register_mean / [llength $register_pins]}]
-foreach {inst old_net} $macro_clocks {
-    set wrapper [file dirname [plain_name $inst]]
-    set register ""
-    foreach candidate [get_cells -quiet $wrapper/dout*] {
-        set register $candidate
-        break
-    }
-    if {$register eq ""} {
-        error "cts: no read-data register in $wrapper"
-    }
-    set net [[[$block findInst [get_full_name $register]] findITerm CLK] getNet]
-    set macro_clock [$inst findITerm A_CLK]
-    set ahead ""
-    while {1} {
-        set input [driver_input $net]
-        if {$input eq ""} break
-        set net [$input getNet]
-        # A net whose driver is at the fanout limit is passed for the next one up
-        if {[sink_count $net] >= $clock_max_fanout} continue
-        if {[$macro_clock getNet] ne "NULL"} {
-            $macro_clock disconnect
+# Macros hung on later load the nets that earlier ones joined, so a
+# configuration may repeat the walk (macro_walk_passes) for the macros whose
+# lead has fallen short
+if {![info exists macro_walk_passes]} {
+    set macro_walk_passes 1
+}
+for {set pass 1} {$pass <= $macro_walk_passes} {incr pass} {
+    foreach {inst old_net} $macro_clocks {
+        set wrapper [file dirname [plain_name $inst]]
+        set register ""
+        foreach candidate [get_cells -quiet $wrapper/dout*] {
+            set register $candidate
+            break
         }
-        $macro_clock connect $net
-        estimate_parasitics -placement
-        set ahead [macro_lead $inst $wrapper $register_mean]
-        if {$ahead >= $macro_clock_advance} break
+        if {$register eq ""} {
+            error "cts: no read-data register in $wrapper"
+        }
+        set net [[[$block findInst [get_full_name $register]] findITerm CLK] getNet]
+        set macro_clock [$inst findITerm A_CLK]
+        if {[info exists macro_buffer($inst)]} {
+            set macro_clock [$macro_buffer($inst) findITerm A]
+        }
+        set ahead ""
+        if {$pass > 1} {
+            set ahead [macro_lead $inst $wrapper $register_mean]
+            if {$ahead >= $macro_clock_advance} continue
+            set net [$macro_clock getNet]
+        }
+        while {1} {
+            set input [driver_input $net]
+            if {$input eq ""} break
+            set net [$input getNet]
+            # A net whose driver is at the fanout limit is passed for the next one up
+            if {[sink_count $net] >= $clock_max_fanout} continue
+            if {[$macro_clock getNet] ne "NULL"} {
+                $macro_clock disconnect
+            }
+            $macro_clock connect $net
+            # The macro's own buffer stands at the driver of the net it joins,
+            # so that the long wire hangs on that buffer and not on the tree
+            if {[info exists macro_buffer($inst)]} {
+                set origin [[[driver_input $net] getInst] getLocation]
+                $macro_buffer($inst) setLocation [lindex $origin 0] [lindex $origin 1]
+            }
+            estimate_parasitics -placement
+            set ahead [macro_lead $inst $wrapper $register_mean]
+            if {$ahead >= $macro_clock_advance} break
+        }
+        if {$derated_lead && ($ahead eq "" || $ahead < $macro_clock_advance)} {
+            error "cts: [plain_name $inst] reaches a lead of $ahead ns on its read registers, short of $macro_clock_advance ns"
+        }
     }
-    if {$derated_lead && ($ahead eq "" || $ahead < $macro_clock_advance)} {
-        error "cts: [plain_name $inst] reaches a lead of $ahead ns on its read registers, short of $macro_clock_advance ns"
-    }
+}
+if {[info exists macro_clock_buffer]} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 repair_clock_nets
 estimate_parasitics -placement
