@@ -620,3 +620,68 @@ every layer from Via3 up to picb's final layout, so the masks that change are
 Metal1 (the enclosures of new Via1), Via1, Metal2, Via2 and Metal3
 (runs/24-gds-layers.txt compares the two GDS files layer by layer).
 
+
+Low-power revision (picc)
+=========================
+
+picc is the block's next base-layer revision after picb. Its function is
+picb ECO 1's: DROPPED (register 0x004) saturates at 0xFFFF, and the register
+map is picb_eco1's in every other respect. It keeps pic's outline, pins and
+their order, band split, supply straps and feed points, and picb's 680 spare
+cells in the same 102 clusters: check-views holds its LEF's class, size and
+pins, its pin-order file and its DEF's outline and pins to pic's views, and
+``make CONFIG=picc handoff`` writes its views, with pic_spares.txt, into
+build/picc/handoff/ under pic's file names.
+
+Its own change is power. Clock gates at the root of each pipeline stage open
+only in the cycle in which a sample enters the stage, and the clock tree is
+built with smaller buffers over fuller clusters (doc/plan.rst, Revision C,
+low power). On the workload, at the typical corner with extracted
+parasitics, picc draws 27.6 mW against picb's 37.4 mW (run 28). A chip's
+power budget should take picc's figure for this workload, which cancels 8
+blocks in 46,123 cycles. The saving scales with the share of idle cycles:
+a receiver that cancels back to back, one block every 4,214 cycles, keeps
+the replica lanes, combiner and canceller busy in about 24% of the cycles
+instead of 18%.
+
+What the chip team sees of the gates:
+
+- Every gate is a sg13g2_slgcp_1 inside the block, with its test enable on
+  scan_en. In shift mode every gate is open, so the scan chains shift as in
+  picb; capture mode (test_mode high, scan_en low) clocks each gated register
+  only when its enable is high, as in function.
+- The gates are part of the block's clock tree. The Liberty views' clock
+  insertion delays and the SPEF include them, so the chip's tree balances
+  against the views as for picb. The insertion delay and skew differ from
+  picb's (table below), so picb's views must not be mixed with picc's.
+- The gate enables come from registers inside the block; no port drives a
+  gate, so nothing in the chip's constraints changes.
+
+For the chip, these differ from picb (run 28 in runs/ for picc, run 23 for
+picb):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - picb
+     - picc
+   * - DROPPED at 0xFFFF
+     - wraps to 0 (picb_eco1 saturates)
+     - saturates
+   * - Power on the workload, typical corner
+     - 37.4 mW
+     - 27.6 mW
+   * - Scan chains 0 to 6 (clk), chain 7 (cfg_clk)
+     - 1,322 or 1,323 registers, 135
+     - 1,325 registers, 135
+   * - Register clock arrival, mean at slow and fast
+     - 1.718 ns, 0.722 ns (skew 0.218, 0.106 ns)
+     - 1.815 ns, 0.775 ns (skew 0.191, 0.110 ns)
+   * - Timing views
+     - those of picb's layout
+     - those of picc's layout, whose arcs and insertion delays differ
+   * - Spare inventory
+     - pic_spares.txt
+     - pic_spares.txt, the same clusters at the same sites

@@ -270,6 +270,24 @@ last pass.
      - not run
      - not run
      - not run
+   * - 27 picb's power by group, unit and gate; picc's budget
+     - 46341b9
+     - analysis of run 23's sign-off tables
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 978,430 (picb)
+   * - 28 picc, low-power revision, whole sign-off
+     - 106a203
+     - sign-off, PASS, power 27.575 mW, own checks pass
+     - +1.117
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 959,467
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -318,4 +336,10 @@ is picb ECO 1 and its sign-off, with 24-signoff-excerpt.txt,
 24-spare-paths.txt (written by eco/spare_paths.tcl), 24-worst-paths.txt and 24-gds-layers.txt
 (written by eco/gds_layers.py); picb_eco1.png is the ECO's area with the used
 spares and the new wiring marked. 25-release.rst is release 1.4, with
-25-release-excerpt.txt, and 26-ci.txt CI's step lines on 13bfbcd.
+25-release-excerpt.txt, and 26-ci.txt CI's step lines on 13bfbcd. 27-picc-budget.rst is picb's power broken down and
+picc's budget, from power/breakdown.py and power/budget.py, whose output is
+in power/picb/. 28-picc.rst is picc's layout and sign-off, with
+28-signoff-excerpt.txt and 28-worst-paths.txt; power/picc/ holds the same
+breakdown of picc and the clock-gate timing tables of power/gate_checks.tcl,
+power/tree.py gives the tree figures, and picc.png is its layout with the
+gated subtrees marked, drawn by power/picture.py.

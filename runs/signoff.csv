@@ -95,3 +95,19 @@ picb_eco1,setup_slack_ns,1.19525
 picb_eco1,synth_cells,35958
 picb_eco1,timed_endpoints,40658
 picb_eco1,wire_length_um,2.70635e+06
+picc,bench_block_interval,4214
+picc,bench_workload_end_ns,401073
+picc,bench_workload_start_ns,91432
+picc,cell_area_um2,959467
+picc,core_area_um2,2.38268e+06
+picc,die_area_um2,2.57409e+06
+picc,excepted_endpoints,688
+picc,exceptions,8
+picc,hold_slack_ns,0.084077
+picc,max_delays_ns,58.6957
+picc,period_ns,8.6957
+picc,power_mw,27.575
+picc,setup_slack_ns,1.1169
+picc,synth_cells,36144
+picc,timed_endpoints,40856
+picc,wire_length_um,2.77009e+06
