@@ -495,7 +495,8 @@ runs/).
        changed (run 27, about +2,400 um2 at most); picc keeps pic's outline
        and pins with no fallback.
      - picc's first synthesis (+1,282 um2) and the floorplan check with the
-       spares counted: 737,216 um2, starting utilization 54.39% (run 28).
+       spares counted: 738,475 um2 in run 28, +2,538 um2 on picb, starting
+       utilization 54.44%.
    * - C5
      - Levers that save nothing: larger clusters break the fanout limit of 8
        on clocks, memory enables are already reads and writes, operand
@@ -519,5 +520,8 @@ runs/).
        in flow/picc.tcl; every enable is a register output or a small
        function of register outputs, timed by sign-off as a clock-gating
        check.
-     - The floorplan check (737,216 um2, 54.39%), the clock-tree check and
-       sign-off's timing with its gating checks at both corners (run 28).
+     - The floorplan check (738,475 um2, 54.44%), the clock-tree check
+       (skew 0.191 ns slow, 0.110 ns fast; macro leads 0.564 to 0.795 ns),
+       sign-off's timing at every corner and mode, and the gate enables'
+       setup (+2.674 ns) and hold (+0.143 ns) from runs/power/gate_checks.tcl
+       (run 28).

@@ -1486,7 +1486,7 @@ saturation.
 ================================  ===================================================
 Variant                           How it is covered
 ================================  ===================================================
-pic_code_window                   eqcheck against the copy's module (equiv-variants)
+pic_code_window                   equivalence with the copy's module (equiv-variants)
 pic_replica_lane                  bench: stage registers now hold between samples
 pic_combiner                      bench: stage registers now hold between samples
 pic_canceller                     bench: stage, address and data registers hold
