@@ -288,6 +288,15 @@ last pass.
      - 0
      - 0
      - 959,467
+   * - 29 CI with picc's steps, alone
+     - 1809c24
+     - all 27 steps pass in 18 min 5 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -342,4 +351,5 @@ in power/picb/. 28-picc.rst is picc's layout and sign-off, with
 28-signoff-excerpt.txt and 28-worst-paths.txt; power/picc/ holds the same
 breakdown of picc and the clock-gate timing tables of power/gate_checks.tcl,
 power/tree.py gives the tree figures, and picc.png is its layout with the
-gated subtrees marked, drawn by power/picture.py.
+gated subtrees marked, drawn by power/picture.py. 29-ci.txt is CI's step lines on 1809c24 with each
+step's time.
