@@ -1438,9 +1438,10 @@ Gates
 -----
 
 Every gate is an instance of pic_clock_gate (sg13g2_slgcp_1) with its test
-enable on scan_en. Each enable is a register output or a small function of
-register outputs, computed in the cycle before the edge that it passes, so a
-latch-based gate sees it settled well ahead of the clock's rising edge. In
+enable on scan_en. Each enable is a register output or logic of register
+outputs, computed in the cycle before the edge that it passes, so a
+latch-based gate sees it settled ahead of the clock's rising edge; sign-off
+times it as a clock-gating check, and run 28 gives the least margins. In
 shift mode scan_en opens every gate, so every register behind a gate stays on
 its domain's chain and shifts at every edge.
 
@@ -1492,6 +1493,7 @@ pic_combiner                      bench: stage registers now hold between sample
 pic_canceller                     bench: stage, address and data registers hold
 pic_estimate_in                   bench: band registers hold between writes
 pic                               bench: wiring of the gates' enables and scan_en
+pic_correlator_lane               bench: its proof is left undecided (see below)
 ================================  ===================================================
 
 The code window keeps every register's next state: its words change only on a
@@ -1506,7 +1508,12 @@ by an active or loading lane holds in every bench run. The other variants let
 registers hold where they used to load a value that nothing read, so they are
 not equivalent to the copy's modules and the bench covers them: the locked
 bench's twelve runs with picb ECO 1's dropped run in the place of random seed
-2, on the RTL and on both netlists in sign-off.
+2, on the RTL and on both netlists in sign-off. The correlator lane's variant only
+connects scan_en to the new code window, so it keeps every register's next
+state too, but the equivalence checker does not pair a gate that sits behind
+another gate (the window's behind the lane's) and leaves the proof
+undecided. It is therefore counted with the bench-covered variants, and the
+window inside it is proved on its own.
 
 Area
 ----
@@ -1514,7 +1521,11 @@ Area
 With picb's spares the 54% band (plus or minus 0.5%) leaves picc between
 716,114 and 739,941 um2 at the floorplan, against picb's 735,937 um2. The
 levers add about 38 gates (30.8 um2 each) and about 20 valid flops, and take
-away one gate in each replica lane: about +2,400 um2 at most, inside the band.
-picc keeps pic's outline and pins in any case. A saving past the lower edge
+away one gate in each replica lane: about +2,400 um2 by the budget of run
+27, inside the band. Run 28 measured +2,538 um2 at the floorplan (738,475
+um2, 54.44%): the four extra gates of the correlator windows and the
+residual buffers' data, and synthesis's own variation, came on top, still
+1,466 um2 below the band's top. picc keeps pic's outline and pins in any
+case. A saving past the lower edge
 would be recorded with its starting utilization, and nothing would be added
 to fill it.
