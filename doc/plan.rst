@@ -1523,7 +1523,7 @@ With picb's spares the 54% band (plus or minus 0.5%) leaves picc between
 levers add about 38 gates (30.8 um2 each) and about 20 valid flops, and take
 away one gate in each replica lane: about +2,400 um2 by the budget of run
 27, inside the band. Run 28 measured +2,538 um2 at the floorplan (738,475
-um2, 54.44%): the four extra gates of the correlator windows and the
+um2, 54.44%): the five gates of the correlator windows and the
 residual buffers' data, and synthesis's own variation, came on top, still
 1,466 um2 below the band's top. picc keeps pic's outline and pins in any
 case. A saving past the lower edge
