@@ -297,6 +297,16 @@ last pass.
      - not run
      - not run
      - not run
+   * - 30 release 1.5, clean checkout, make release (all seven configurations)
+     - b8820c9
+     - sign-off --release, PASS for all seven, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1), +0.659 (pic140), +1.195 (picb,
+       picb_eco1), +1.117 (picc)
+     - 0
+     - +0.052, +0.059, +0.061, +0.085, +0.081, +0.081, +0.084
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430, 959,467
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -352,4 +362,5 @@ in power/picb/. 28-picc.rst is picc's layout and sign-off, with
 breakdown of picc and the clock-gate timing tables of power/gate_checks.tcl,
 power/tree.py gives the tree figures, and picc.png is its layout with the
 gated subtrees marked, drawn by power/picture.py. 29-ci.txt is CI's step lines on 1809c24 with each
-step's time.
+step's time. 30-release.rst is release 1.5, with
+30-release-excerpt.txt.
