@@ -33,7 +33,10 @@ Row B1 is our own check of picb's floorplan before its layout was signed off:
 a trial of the ECO stage on the first placed and routed picb found it. Rows
 C1 to C5 come from a review of the plan's section on revision C, low power,
 before design work, and row C6 is our own check of picc's floorplan and clock
-tree before its layout was signed off. Every
+tree before its layout was signed off. Row W1 comes from a review of the
+plan's section on the landscape derivative picw, before its floorplan was
+drawn, by a reviewer who had the requirements, the whole plan and the kit's
+abstracts, and row W2 is our own check of picw's floorplan. Every
 fix is in PIC specification and plan, PIC ports and registers, the
 integration notes, the ECO's patches, pic140's variant files and settings, or
 picb's flow settings.
@@ -525,3 +528,37 @@ runs/).
        sign-off's timing at every corner and mode, and the gate enables'
        setup (+2.674 ns) and hold (+0.143 ns) from runs/power/gate_checks.tcl
        (run 28).
+   * - W1
+     - Staging loads through row T: with both estimate stagings in the north
+       band and the lanes in the middle band, each lane load (about 150 bits
+       a lane, 608 strong and 432 weak nets at four lanes) and the sample
+       write and result word would cross row T, whose channels leave about
+       236 um, or about 980 Metal2 and Metal4 tracks, between macros that
+       block Metal1 to Metal4.
+     - high
+     - Each staging stays beside the lanes that it loads (strong with the
+       replica lanes, weak with the correlator lanes and sequencer, both in
+       the middle band). Only the estimate beat crosses, between the link
+       queue in the north band and the stagings, with the sample write, the
+       result word and handshakes; the register port and bank sit in the
+       middle band beside the west pins. The channels (64.80, 86.40 and
+       65.52 um) are sized from that list, about 240 nets against about 620
+       usable tracks (doc/plan.rst, Derivative picw).
+     - The crossing count of runs/picw/crossings.py and the place-stage
+       congestion map and picture in picw's run record (run 31); the
+       floorplan check.
+   * - W2
+     - picw's floorplan, checked by us: the north band at equal density
+       would be 2 um tall, leaving the 156 link pins no room for their
+       registers; a check that knows only pic's portrait rows and pin edges
+       cannot hold the landscape outline; spare sites set by picb's grid
+       leave the channels and the north-east corner far from a spare.
+     - medium
+     - The north band takes a floor of 12 rows; the floorplan check takes
+       the slot's aspect, rows, core edges and the pin-order file from
+       flow/picw.tcl and fails on a pin out of order or a macro off its
+       edge; the spare grid's offsets are set on the first placement's cell
+       positions and the control sites at its unit centres.
+     - The floorplan check and its failing run on a swapped pin and a moved
+       macro edge, the band densities and the spare check's distances
+       (run 31).

@@ -1215,17 +1215,17 @@ of cells and 558,622 um2 of macros it starts at 53.89%, and its band ends at
 34 sites of 306.6 um2 take 10,426 um2, 680 cells in 102 clusters, and picb
 starts at 54.33% (run 23):
 
-==================  ======  ==================  ======
-Cell                Count   Cell                Count
-==================  ======  ==================  ======
-NAND4               68      OR2                 34
-NOR4                34      AOI21               34
-INV                 34      MUX2                34
-NAND2               34      XOR2                34
-NOR2                34      BUF (drive 8)       34
-AND2                34      scan flop           68
+==================  ========  ==================  ======
+Cell                Count     Cell                Count
+==================  ========  ==================  ======
+NAND4               68        OR2                 34
+NOR4                34        AOI21               34
+INV                 34        MUX2                34
+NAND2               34        XOR2                34
+NOR2                34        BUF (drive 8)       34
+AND2                34        scan flop           68
 tie-low, tie-high   102 each
-==================  ======  ==================  ======
+==================  ========  ==================  ======
 
 Sites
 -----
@@ -1445,27 +1445,27 @@ times it as a clock-gating check, and run 28 gives the least margins. In
 shift mode scan_en opens every gate, so every register behind a gate stays on
 its domain's chain and shifts at every edge.
 
-=========================================  ======================================  ===============================
-Gate                                       Enable                                  Registers
-=========================================  ======================================  ===============================
-``gen_lane[i].u_lane.u_gate_nco``          ``load | active & advance``             NCO phases, rates, constants
-``gen_lane[i].u_lane.u_window.u_gate_words``  ``load | shift | accept``            window words and index
-``gen_lane[i].u_lane.u_gate_stage1``       ``active & advance`` (step 0)           sine, cosine, chip
-``gen_lane[i].u_lane.u_gate_stage2`` to 4  step 0 delayed by 1 to 3                chip applied, products, replica
-``u_combiner.u_gate_stage1`` to 5          advance delayed by 4 to 8               pairs, quads, sum, product, round
-``u_canceller.u_gate_select``              ``word_first | word_more``              raw sample select
-``u_canceller.u_gate_diff``                ``select_valid``                        difference and index
-``u_canceller.u_gate_sat``                 ``diff_valid``                          saturated pair and index
-``u_canceller.u_gate_pair``                ``sat_valid & !sat_index[0]``           even pair
-``u_canceller.u_gate_pack``                ``sat_valid & sat_index[0]``            packed word and address
-``u_canceller.u_gate_memory0``, 1          the buffer's next write or read          address input flops
-``u_canceller.u_gate_data0``, 1            the buffer's next write                 data input flops
-``u_estimate_in.u_gate_queue``             ``push``                                four queue entries
-``u_estimate_in.u_gate_band1``, 2          a strong or weak band write             band data registers
-``u_estimate_in.u_gate_staging``           any staging write enable                staging banks (field gates)
-``gen_corr[j].u_corr.u_clock_gate``        as in pic                               correlator lane
-``gen_corr[j].u_corr.u_window.u_gate_words``  ``load | shift | accept``           the lane's window words
-=========================================  ======================================  ===============================
+============================================  ===============================  =================================
+Gate                                          Enable                           Registers
+============================================  ===============================  =================================
+``gen_lane[i].u_lane.u_gate_nco``             ``load | active & advance``      NCO phases, rates, constants
+``gen_lane[i].u_lane.u_window.u_gate_words``  ``load | shift | accept``        window words and index
+``gen_lane[i].u_lane.u_gate_stage1``          ``active & advance`` (step 0)    sine, cosine, chip
+``gen_lane[i].u_lane.u_gate_stage2`` to 4     step 0 delayed by 1 to 3         chip applied, products, replica
+``u_combiner.u_gate_stage1`` to 5             advance delayed by 4 to 8        pairs, quads, sum, product, round
+``u_canceller.u_gate_select``                 ``word_first | word_more``       raw sample select
+``u_canceller.u_gate_diff``                   ``select_valid``                 difference and index
+``u_canceller.u_gate_sat``                    ``diff_valid``                   saturated pair and index
+``u_canceller.u_gate_pair``                   ``sat_valid & !sat_index[0]``    even pair
+``u_canceller.u_gate_pack``                   ``sat_valid & sat_index[0]``     packed word and address
+``u_canceller.u_gate_memory0``, 1             the buffer's next write or read  address input flops
+``u_canceller.u_gate_data0``, 1               the buffer's next write          data input flops
+``u_estimate_in.u_gate_queue``                ``push``                         four queue entries
+``u_estimate_in.u_gate_band1``, 2             a strong or weak band write      band data registers
+``u_estimate_in.u_gate_staging``              any staging write enable         staging banks (field gates)
+``gen_corr[j].u_corr.u_clock_gate``           as in pic                        correlator lane
+``gen_corr[j].u_corr.u_window.u_gate_words``  ``load | shift | accept``        the lane's window words
+============================================  ===============================  =================================
 
 A gate that never closes costs only power, and no function test sees it. The
 gate monitor (checks/gate_monitor) counts each gate's open cycles in each
@@ -1529,3 +1529,193 @@ residual buffers' data, and synthesis's own variation, came on top, still
 case. A saving past the lower edge
 would be recorded with its starting utilization, and nothing would be added
 to fill it.
+
+Derivative picw, landscape slot
+===============================
+
+picw is picc laid out for the compact timing receiver, whose floorplan gives
+the PIC a landscape slot south of its tracking engine, with the configuration
+bus and test controller arriving from the west. picc's sources, synthesis,
+constraints and 680 spare cells are kept, and picw's synthesis is picc's
+netlist byte for byte. Only the outline, pins, macro rows, bands, power grid,
+clock tree and spare sites are picw's own. They live in flow/picw.tcl (the
+settings), flow/picw_floorplan.tcl (macro rows, keep-outs, channels, bands),
+flow/picw_io.tcl with the pin-order file flow/picw.pins, and
+flow/picw_spare_clusters.txt. The shared stages find the macros, pins and
+bands by name and take the outline from the settings, so the other seven
+configurations build as before.
+
+Outline
+-------
+
+The outline comes from the netlist that enters the floorplan, as pic's does.
+picc's netlist brings 738,475 um2 of standard cells (spares included) and the
+six macros 558,622 um2, so 54% needs a core of 2,402,031 um2. The die is 1.5
+times as wide as it is tall, with the core inset by 30 um and set on the
+site and row grid (0.48 x 3.78 um). The nearest core to 54% is 332 rows by
+3,986 sites:
+
+================================  ======================================
+Die                               1,973.55 x 1,315.70 um (2,596,600 um2)
+Core                              1,913.28 x 1,254.96 um
+Insets west, south, east, north   30.24, 30.24, 30.03, 30.50 um
+Starting utilization              54.02% (53.59% without the spares)
+================================  ======================================
+
+The die is 3,400 um2 inside the specification's 2,600,000 um2 limit for the
+slot.
+
+Macro rows
+----------
+
+The six macros (3,236 um of width against 1,913 um of core) take two rows,
+in the kit's own orientations. Row S, on the south core edge, holds the code
+memories under the lanes that read them. Row T holds the sample and residual
+buffers between the middle band and the north band, with its pins facing
+south into the middle band, where the canceller and the correlators read
+them.
+
+=================  ===  ===========  =========  ======================
+Macro              Row  Orientation  Pins face  Lower-left corner, um
+=================  ===  ===========  =========  ======================
+u_code_rep/u_mem   S    MX           north      30.24, 30.24
+u_code_cor/u_mem   S    MX           north      1,158.80, 30.24
+u_raw0/u_mem       T    R0           south      100.04, 1,043.28
+u_raw1/u_mem       T    R0           south      521.68, 1,043.28
+u_res0/u_mem       T    R0           south      1,034.72, 1,043.28
+u_res1/u_mem       T    R0           south      1,456.36, 1,043.28
+=================  ===  ===========  =========  ======================
+
+The keep-outs are pic's: 20 um on a pin edge and 5 um elsewhere, as hard
+placement blockages, with a 0.5 um Metal1 moat round each macro. Each buffer
+pair is closed by a 5 um gap that is blocked for placement and for routing
+on Metal1 to Metal4. The two code memories stand at the west and east core
+edges, which leaves a pocket of 334 um between their keep-outs for the
+middle band's cells.
+
+Channels of row T
+-----------------
+
+The macros block Metal1 to Metal4, and Metal5 runs east to west, so a net
+that crosses row T has only the Metal2 and Metal4 tracks of its open
+channels. Both layers have a 0.42 um pitch, and the global router keeps 35%
+of Metal2 and 85% of Metal4 after its layer adjustments, so a channel gives
+about 2.86 usable north-south tracks a micron. Row T's four macros and two
+closed gaps leave 216.2 um between the keep-outs.
+
+The link sides of the three receivers sit in the north band and everything
+they feed sits in the middle band, so each link crosses once, in the channel
+under its pins (review row W1). From the RTL's interfaces:
+
+* west: the sample write, 32 data bits for both buffers, two 8-bit addresses
+  and six enables (54 nets), and the fill handshake (about 6);
+* centre: the estimate beat out of the link queue, 64 data bits with its
+  valid and the receiver's handshake (about 70), and the canceller's raw
+  read address and valid where they reach the buffers' wrappers (about 12);
+* east: the result word and its handshake toward the link pins (56 nets);
+* in any channel: the clock tree's branches to the north band, the resets,
+  scan_en and the scan chains' hops (about 40 in all).
+
+The register port and the register bank sit in the middle band next to the
+west pins, and the block controller in the middle band's centre, so the
+register port's traffic does not cross row T at all. That is about 240 nets against about 620 usable tracks.
+Any channel of 40 um (114 usable tracks) carries its own share, so the 216.2
+um are split 30%, 40% and 30% to leave the centre, which also takes the
+canceller's cells round the buffers' pins, the most room:
+
+=========  =========  ======================  =============  ======================
+Channel    Width, um  Metal2 + Metal4 tracks  Usable tracks  Nets planned
+=========  =========  ======================  =============  ======================
+west       64.80      308                     185            about 60, and shared
+centre     86.40      410                     247            about 82, and shared
+east       65.52      312                     187            about 56, and shared
+=========  =========  ======================  =============  ======================
+
+The placed layout is measured against this list by
+runs/picw/crossings.py, and its congestion map goes into the run record
+before detailed routing.
+
+Bands
+-----
+
+The middle band runs from row S's pin halo (241.58 um) to row T's pin halo
+(1,023.28 um), 781.70 um. The north band runs from row T's keep-out to the
+core edge. Band heights come from the synthesized area by unit, as in pic.
+The floorplan counts the sample receiver, the result queue and the estimate
+receiver's beat register and queue to the north band, 39,207 um2 in all. At the middle band's
+density that needs 87,900 um2 of free area, which the channels and the room
+above the shorter raw pair already give, so equal density would put row T
+about 2 um under the core edge. The north band therefore takes a floor of 12
+rows (45.36 um) above row T's keep-out for the 156 link registers and the
+wiring along the pins. It starts at 0.205 density against the middle band's
+0.446, and the flow reports both bands after placement, the clock tree and
+routing (split at row T's south edge).
+
+Where the units sit
+-------------------
+
+Placement is free within the bands. The floorplan fixes the macros and pins,
+and the units follow them as below. Run 31's placement shows where each one
+landed.
+
+==========================================  ===================================
+Unit                                        Place
+==========================================  ===================================
+replica lanes, strong staging               middle band west, over u_code_rep
+code reader (replica), combiner             middle band west, by their memory
+                                            and by the raw buffers' pins
+canceller                                   middle band centre, under row T's
+                                            centre channel
+weak staging, corr sequencer                middle band centre-east
+correlator lanes, code reader (correlator)  middle band east, over u_code_cor
+result queue                                middle band east, its link
+                                            registers in the north-east
+u_regs, u_reg_port, synchronizers           middle band west, beside the west
+                                            pins
+u_block_ctrl                                middle band centre, between the
+                                            lanes and the correlators
+sample receiver                             north band west, over the raw pair
+estimate receiver's link side               north band centre
+==========================================  ===================================
+
+Pins
+----
+
+The links are on the north edge, on Metal4 at 3.36 um pitch, in the
+tracking engine's order from west to east: samples, estimates, results, each
+LSB first with valid and ready after its data. Each link is centred over the
+channel that it crosses and kept inside the core's span. The register port,
+clocks, resets, test_mode, scan_en and the scan pins are on the west edge on
+Metal3, in one run centred on the middle band (scan pins at the south end,
+the register port at the north end). Nothing is on the south or east edge.
+The pin-order file flow/picw.pins is written by us and is the one source for
+the placement, the floorplan check and the hand-off's pic.pins, which must
+equal it.
+
+Clock, grid and spares
+----------------------
+
+The clock pins enter on the west edge at 525 um, so the tree's root is about
+1,900 um from the east end and the farthest sink about 2,650 um of Manhattan
+path away, against about 3,000 um in pic. The tree, with its gates at the
+roots of their subtrees and a buffer of its own at each macro clock pin,
+follows picc's settings. The macro clock leads are planned at 0.5 ns as in
+pic.
+
+The grid is pic's on the new outline: Metal1 rails, TopMetal1 straps north
+to south at 75.6 um pitch (25 VDD and 26 VSS straps, against 18 each in
+pic), and Metal5 straps over each macro. TopMetal1 straps are the block's
+supply pins, and the chip's TopMetal2 straps, 200 um apart, cross each of
+them at the feed points of signoff/picw_power.toml, generated from the final
+DEF. The straps are 1,315 um long against pic's 1,829 um, so IR drop is
+expected below pic's.
+
+The 680 spare cells keep picb's 102 clusters and three kinds and are
+re-sited by picb's rule: a grid of about 260 x 240 um over the standard-cell
+area (21 groups of three in the middle band, 268 um apart east to west and
+260 um north to south, four in the north band and one in the pocket between
+the code memories) and one group at each control unit
+(u_regs, u_block_ctrl, u_corr_seq, u_result_out, the estimate receiver three
+times, and u_reg_port on cfg_clk), at their centres in picw's placement.
+The spare check reports each type's largest distance beside picb's 308 to
+331 um.
