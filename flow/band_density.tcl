@@ -7,7 +7,12 @@ proc edge {name side} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
     expr {[$box $side] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
-set split [expr {([edge u_code_rep/u_mem yMax] + [edge u_res0/u_mem yMin]) / 2.0}]
+if {[info exists band_split_macro]} {
+    # A configuration's own split: the south edge of the macro row that it names
+    set split [edge $band_split_macro yMin]
+} else {
+    set split [expr {([edge u_code_rep/u_mem yMax] + [edge u_res0/u_mem yMin]) / 2.0}]
+}
 
 # Free area: rows, less the hard blockages over them
 set free [dict create band1 0.0 band2 0.0]

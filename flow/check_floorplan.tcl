@@ -21,7 +21,16 @@ proc um {value} {
 }
 
 # Settings against the targets
-foreach {name wanted} {start_utilization 0.54 aspect 1.3 core_inset 30.0 pin_halo 20.0 side_halo 5.0 closed_gap 5.0 open_channel 40.0 clk_chains 7} {
+# Targets of the slot: pic's portrait outline with its macro rows against the
+# east core edge, unless a configuration names its own
+if {![info exists target_aspect]} {
+    set target_aspect 1.3
+    set target_rows {u_raw0/u_mem A MX north u_raw1/u_mem A MX north u_code_rep/u_mem B R0 south
+                     u_res0/u_mem M MX north u_res1/u_mem M MX north u_code_cor/u_mem C R0 south}
+    set target_edges {u_raw1/u_mem {east south} u_code_rep/u_mem east u_res1/u_mem east u_code_cor/u_mem {east north}}
+}
+
+foreach {name wanted} [list start_utilization 0.54 aspect $target_aspect core_inset 30.0 pin_halo 20.0 side_halo 5.0 closed_gap 5.0 open_channel 40.0 clk_chains 7] {
     if {[set $name] != $wanted} {
         fail "setting $name is [set $name], not $wanted"
     }
@@ -35,8 +44,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {![near [expr {$die_height / $die_width}] 1.3 0.0001]} {
-    fail "die $die_width x $die_height is not 1.3 times as tall as wide"
+if {![near [expr {$die_height / $die_width}] $target_aspect 0.0001]} {
+    fail "die $die_width x $die_height does not have a height of $target_aspect times its width"
 }
 foreach {side inset} [list west [um [expr {[$core xMin] - [$die xMin]}]] south [um [expr {[$core yMin] - [$die yMin]}]] \
         east [um [expr {[$die xMax] - [$core xMax]}]] north [um [expr {[$die yMax] - [$core yMax]}]]] {
@@ -55,8 +64,8 @@ if {$utilization eq "" || ![near $utilization $start_utilization 0.005]} {
 }
 
 # Macros: rows, orientation, pin edges, keep-outs and gaps
-set rows {u_raw0/u_mem A MX north u_raw1/u_mem A MX north u_code_rep/u_mem B R0 south
-          u_res0/u_mem M MX north u_res1/u_mem M MX north u_code_cor/u_mem C R0 south}
+set rows $target_rows
+set row_souths [dict create]
 set boxes [dict create]
 foreach {name row orientation pins} $rows {
     set inst [$block findInst $name]
@@ -81,14 +90,23 @@ foreach {name row orientation pins} $rows {
     if {$facing ne $pins} {
         fail "$name has its pins to the $facing, not the $pins"
     }
-    if {[$box xMax] != [$core xMax] && $name ni {u_raw0/u_mem u_res0/u_mem}} {
-        fail "$name is not against the east core edge"
+    dict lappend row_souths $row [um [$box yMin]]
+}
+dict for {row souths} $row_souths {
+    if {[tcl::mathfunc::max {*}$souths] - [tcl::mathfunc::min {*}$souths] > 0.001} {
+        fail "the macros of row $row do not share their south edge"
     }
 }
-lassign [dict get $boxes u_raw1/u_mem] - a_south
-lassign [dict get $boxes u_code_cor/u_mem] - - - c_north
-if {![near $a_south [um [$core yMin]]]} { fail "row A is not on the south core edge" }
-if {![near $c_north [um [$core yMax]]]} { fail "row C is not on the north core edge" }
+dict for {name edges} $target_edges {
+    if {![dict exists $boxes $name]} continue
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    foreach edge $edges {
+        set against [dict get {west {$x0 [um [$core xMin]]} east {$x1 [um [$core xMax]]} south {$y0 [um [$core yMin]]} north {$y1 [um [$core yMax]]}} $edge]
+        if {![near {*}[subst $against]]} {
+            fail "$name is not against the $edge core edge"
+        }
+    }
+}
 
 set hard {}
 foreach blockage [$block getBlockages] {
@@ -187,7 +205,6 @@ if {$intruders} {
 }
 
 # Pins: sides, order and layers
-set column_east [lindex [dict get $boxes u_code_cor/u_mem] 0]
 proc pin_place {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -200,35 +217,98 @@ proc pin_place {name} {
     }
     return {}
 }
-set previous -1
-foreach pin [concat {*}[dict values $west_groups]] {
-    lassign [pin_place $pin] x y layer
-    if {$x eq ""} {
-        fail "west pin $pin is not placed"
-        continue
+
+if {![info exists pin_order_file]} {
+    set column_east [lindex [dict get $boxes u_code_cor/u_mem] 0]
+    set previous -1
+    foreach pin [concat {*}[dict values $west_groups]] {
+        lassign [pin_place $pin] x y layer
+        if {$x eq ""} {
+            fail "west pin $pin is not placed"
+            continue
+        }
+        if {$x > [um [$die xMin]] + 1.0 || $layer ne $west_pin_layer} {
+            fail "pin $pin is not on the west edge on $west_pin_layer"
+        }
+        if {$y <= $previous} {
+            fail "pin $pin is out of order on the west edge"
+        }
+        set previous $y
     }
-    if {$x > [um [$die xMin]] + 1.0 || $layer ne $west_pin_layer} {
-        fail "pin $pin is not on the west edge on $west_pin_layer"
+    set previous -1
+    foreach pin [concat {*}[dict values $north_groups]] {
+        lassign [pin_place $pin] x y layer
+        if {$x eq ""} {
+            fail "north pin $pin is not placed"
+            continue
+        }
+        if {$y < [um [$die yMax]] - 1.0 || $layer ne $north_pin_layer} {
+            fail "pin $pin is not on the north edge on $north_pin_layer"
+        }
+        if {$x <= $previous || $x >= $column_east} {
+            fail "pin $pin is out of order or beyond the logic column on the north edge"
+        }
+        set previous $x
     }
-    if {$y <= $previous} {
-        fail "pin $pin is out of order on the west edge"
+} else {
+    # The pin-order file's sections, each edge in its order, inside the core's
+    # span, and every signal port listed
+    set sections [dict create]
+    set channel [open $pin_order_file r]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {[regexp {^#([NSEW])$} $line -> side]} {
+            dict set sections $side {}
+        } elseif {$line ne ""} {
+            dict lappend sections $side $line
+        }
     }
-    set previous $y
-}
-set previous -1
-foreach pin [concat {*}[dict values $north_groups]] {
-    lassign [pin_place $pin] x y layer
-    if {$x eq ""} {
-        fail "north pin $pin is not placed"
-        continue
+    close $channel
+    set listed [concat {*}[dict values $sections]]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+            fail "pin [$bterm getName] is in no section of $pin_order_file"
+        }
     }
-    if {$y < [um [$die yMax]] - 1.0 || $layer ne $north_pin_layer} {
-        fail "pin $pin is not on the north edge on $north_pin_layer"
+    foreach side {S E} {
+        if {[dict exists $sections $side] && [llength [dict get $sections $side]]} {
+            fail "$pin_order_file puts pins on the [dict get {S south E east} $side] edge"
+        }
     }
-    if {$x <= $previous || $x >= $column_east} {
-        fail "pin $pin is out of order or beyond the logic column on the north edge"
+    set edge_layers [dict create W $west_pin_layer N $north_pin_layer]
+    dict for {side pins} $sections {
+        set previous -1
+        foreach pin $pins {
+            lassign [pin_place $pin] x y layer
+            if {$x eq ""} {
+                fail "pin $pin is not placed"
+                continue
+            }
+            switch $side {
+                W {
+                    set on_edge [expr {$x <= [um [$die xMin]] + 1.0}]
+                    set along $y
+                    set inside [expr {$y > [um [$core yMin]] && $y < [um [$core yMax]]}]
+                }
+                N {
+                    set on_edge [expr {$y >= [um [$die yMax]] - 1.0}]
+                    set along $x
+                    set inside [expr {$x > [um [$core xMin]] && $x < [um [$core xMax]]}]
+                }
+                default {
+                    fail "pin $pin is on side $side"
+                    continue
+                }
+            }
+            if {!$on_edge || $layer ne [dict get $edge_layers $side]} {
+                fail "pin $pin is not on the $side edge on [dict get $edge_layers $side]"
+            }
+            if {$along <= $previous || !$inside} {
+                fail "pin $pin is out of order or beyond the core's span on the $side edge"
+            }
+            set previous $along
+        }
     }
-    set previous $x
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

@@ -42,6 +42,8 @@ set side_halo 5.0
 set closed_gap 5.0
 set metal1_moat 0.5
 set open_channel 40.0
+set macro_plan [file join [file dirname [info script]] macro_rows.tcl]
+set pin_plan [file join [file dirname [info script]] io.tcl]
 
 # Units by band: the rest is counted half to each
 set band1_units {gen_lane* u_combiner u_canceller u_code_rep_rd u_sample_in}
