@@ -16,7 +16,7 @@
 # The compute clock's period comes from the configuration's design file and
 # reaches the constraints as PIC_CLK_PERIOD.
 
-CONFIGS := pic pic6 pic6_eco1 pic140 picb picb_eco1 picc
+CONFIGS := pic pic6 pic6_eco1 pic140 picb picb_eco1 picc picw
 BOTH_GOALS := all handoff views checks signoff release
 
 ifeq ($(CONFIG),)
@@ -100,17 +100,38 @@ export PIC_DIE := 1407.15 1829.295
 ABSTRACT_OF := pic
 export PIC_CONFIG_SETTINGS := flow/picc.tcl
 SPARES := 1
+else ifeq ($(CONFIG),picw)
+LANES := 4
+BUILD := build/picw
+DESIGN := designs/picw.json
+# picc's sources, synthesis and proofs, laid out on the landscape slot with
+# its own outline, pins, macro rows, grid and spare sites
+LIST_FROM_DESIGN := 1
+BASE_CONFIG := picb_eco1
+BASE_SOURCE := build/picb_eco1/source
+PROVED_VARIANTS := variants/picc/pic_code_window.sv
+export PIC_VARIANT_HELD := scan_en=0
+export PIC_VARIANT_CLOCKS := clk lane_clk
+export PIC_CONFIG_SETTINGS := flow/picw.tcl
+SPARES := 1
+SPARE_PLAN := flow/picw_spare_clusters.txt
+# Its own pin-order file, which the hand-off's must equal
+PIN_ORDER := flow/picw.pins
 else
-$(error CONFIG is pic, pic6, pic6_eco1, pic140, picb, picb_eco1 or picc, not $(CONFIG))
+$(error CONFIG is pic, pic6, pic6_eco1, pic140, picb, picb_eco1, picc or picw, not $(CONFIG))
 endif
 
-# Settings that only pic140, picb and picc export, cleared for every other
+# Settings that only some configurations export, cleared for every other
 # configuration, also in a make started from theirs
 ifeq ($(filter pic140 picb picc,$(CONFIG)),)
 PIC_DIE :=
-PIC_CONFIG_SETTINGS :=
-unexport PIC_DIE PIC_CONFIG_SETTINGS
+unexport PIC_DIE
 endif
+ifeq ($(filter pic140 picb picc picw,$(CONFIG)),)
+PIC_CONFIG_SETTINGS :=
+unexport PIC_CONFIG_SETTINGS
+endif
+SPARE_PLAN ?= flow/spare_clusters.txt
 
 # The compute clock's period, from the design file's first clock
 PIC_CLK_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
@@ -141,10 +162,12 @@ RTL_FILES = $(STAMPS)/source
 endif
 SDC := constraints/pic.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-SPARE_FILES := $(if $(filter picb picc,$(CONFIG)),flow/spares.tcl flow/spare_clusters.txt)
-# picc's settings start from picb's
+SPARE_FILES := $(if $(filter picb picc picw,$(CONFIG)),flow/spares.tcl $(SPARE_PLAN))
+# picc's settings start from picb's; picw's floorplan, pins and band split
+# are files of its own
 BASE_SETTINGS := $(if $(filter picc,$(CONFIG)),flow/picb.tcl)
-FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS) $(BASE_SETTINGS) $(SPARE_FILES)
+PLAN_FILES := $(if $(filter picw,$(CONFIG)),flow/picw_floorplan.tcl flow/picw_io.tcl flow/picw.pins)
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl Makefile tools/tools.mk $(PIC_CONFIG_SETTINGS) $(BASE_SETTINGS) $(SPARE_FILES) $(PLAN_FILES)
 
 include checks/checks.mk
 
@@ -224,7 +247,7 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/final.def
 
-$(STAMPS)/floorplan: $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/io.tcl flow/pins.tcl FORCE
+$(STAMPS)/floorplan: $(SYNTH_DIR)/pic.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macro_rows.tcl flow/scan.tcl flow/pdn.tcl flow/io.tcl flow/pins.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(LAYOUT_DIR)/floorplan.odb: $(STAMPS)/floorplan
 	$(call layout_stage,floorplan,,0)
@@ -308,7 +331,7 @@ HANDOFF_VIEWS := pic.gds pic.lef pic.def pic.v pic.pins pic_slow.lib pic_fast.li
 handoff views: $(HANDOFF_DIR)/pic.lef
 
 $(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl \
-                  $(if $(SPARES),checks/spares.py flow/spare_clusters.txt) FORCE
+                  $(if $(SPARES),checks/spares.py $(SPARE_PLAN)) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
@@ -322,7 +345,7 @@ $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
 	rm -rf $(HANDOFF_DIR)/work
 	cd $(HANDOFF_DIR) && ls $(HANDOFF_VIEWS) > /dev/null && mkdir -p logs && mv views_*.log logs/
 ifneq ($(SPARES),)
-	python3 checks/spares.py --def $(LAYOUT_DIR)/final.def --plan flow/spare_clusters.txt $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	python3 checks/spares.py --def $(LAYOUT_DIR)/final.def --plan $(SPARE_PLAN) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	    --report $(HANDOFF_DIR)/pic_spares.txt > $(HANDOFF_DIR)/logs/spares.log || { tail -20 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
 endif
 
@@ -367,7 +390,7 @@ VARIANTS := $(or $(PROVED_VARIANTS),$(filter variants/%,$(RTL_FILES)))
 REFERENCE_RTL := $(if $(BASE_SOURCE),$(BASE_SOURCE)/rtl,rtl)
 export PIC_REFERENCE_LIST := $(REFERENCE_RTL)/files.f
 VARIANT_FAULT_DIR := $(BUILD)/equiv/variant_fault
-ifeq ($(CONFIG),picc)
+ifneq ($(filter picc picw,$(CONFIG)),)
 VARIANT_FAULT_MODULE := pic_code_window
 VARIANT_FAULT_EDIT := s/\.enable(load | shift | accept)/.enable(load | shift)/
 else
@@ -471,10 +494,10 @@ check-power-sources: $(LAYOUT_DIR)/final.def flow/ir_sources.py
 # make release holds the run to the release bars
 SIGNOFF_FLAGS ?=
 # An ECO's own checks add the netlist change against its start, a
-# configuration with variants their proofs, and picc the gate monitor
+# configuration with variants their proofs, and picc and picw the gate monitor
 OWN_CHECKS := check-floorplan checks $(if $(ECO_DIR),eco-diff) $(if $(VARIANTS),equiv-variants equiv-variants-fault) \
               $(if $(SPARES),check-spares $(if $(ECO_DIR),,check-spares-faults)) \
-              $(if $(filter picc,$(CONFIG)),check-gate-monitor check-gate-monitor-fault)
+              $(if $(filter picc picw,$(CONFIG)),check-gate-monitor check-gate-monitor-fault)
 
 signoff: gds handoff picture check-power-sources
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status

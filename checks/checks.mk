@@ -82,7 +82,7 @@ check-code-wait-fault: $(RTL_LIST)
 
 # Spare-cell clusters of the DEF against their plan, with the spares that an
 # ECO has used listed in SPARES_USED, and the same check on damaged copies
-SPARES_PLAN ?= flow/spare_clusters.txt
+SPARES_PLAN ?= $(SPARE_PLAN)
 SPARES_OPTIONS = --def $(CHECK_DEF) --plan $(SPARES_PLAN) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 .PHONY: check-spares check-spares-faults
