@@ -40,10 +40,13 @@ check-clock-tree:
 # Hand-off views read together, and the same check on damaged copies of them.
 # A view kept elsewhere takes its own option, such as --def FILE. The port
 # budgets are held to the configuration's row of runs/signoff.csv. An ECO's
-# views must also keep its start's abstract, and pic140's views pic's.
+# views must also keep its start's abstract, and pic140's views pic's; a
+# configuration with a pin-order file of its own holds its abstract to that
+# file and to its floorplan's die.
 KEPT_VIEWS := $(if $(START_LAYOUT),$(dir $(START_LAYOUT))handoff,$(if $(ABSTRACT_OF),build/handoff))
 # The port budgets take the register clock arrivals of the clock-tree check.
-CHECK_VIEWS_OPTIONS ?= --clock-tree $(PIC_CHECKS_DIR)/clock_tree $(if $(KEPT_VIEWS),--start $(KEPT_VIEWS))
+CHECK_VIEWS_OPTIONS ?= --clock-tree $(PIC_CHECKS_DIR)/clock_tree $(if $(KEPT_VIEWS),--start $(KEPT_VIEWS)) \
+                       $(if $(PIN_ORDER),--pin-order $(PIN_ORDER) --outline $(LAYOUT_DIR)/floorplan.txt)
 
 .PHONY: kept-views
 kept-views:

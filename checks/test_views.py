@@ -35,7 +35,10 @@ def run_check(arguments, only=None):
 
 
 def shared_arguments(options):
-    return ["--clock-tree", options.clock_tree] if options.clock_tree else []
+    arguments = ["--clock-tree", options.clock_tree] if options.clock_tree else []
+    if options.pin_order:
+        arguments += ["--pin-order", options.pin_order, "--outline", options.outline]
+    return arguments
 
 
 def original_arguments(options, paths):
@@ -136,6 +139,58 @@ class DamagedViews(unittest.TestCase):
         def damage(folder):
             replace_file(folder, "pic.lef", damaged)
         self.assert_detected("pin-names", damage, "the LEF lacks est_valid")
+
+    def test_two_pins_swapped(self):
+        # The first two pins of the pin-order file's first side trade places in
+        # the DEF and the LEF alike
+        order = views.read_pins(self.paths["pins"])["order"]
+        side = next(iter(order))
+        first, second = order[side][:2]
+        def_text = self.read_original("def")
+        lef_text = self.read_original("lef")
+
+        def swap(text, pattern):
+            found = {name: re.search(pattern(re.escape(name)), text) for name in (first, second)}
+            self.assertTrue(all(found.values()), f"{first} or {second} not found")
+            (a, b) = sorted(found.values(), key=lambda match: match.start(2))
+            return text[:a.start(2)] + b.group(2) + text[a.end(2):b.start(2)] + a.group(2) + text[b.end(2):]
+        damaged_def = swap(def_text, lambda name: r"(?s)(-\s+" + name + r"\s+\+\s+NET.*?\+\s+(?:FIXED|PLACED)\s+)(\(\s*-?\d+\s+-?\d+\s*\)\s+\w+)")
+        damaged_lef = swap(lef_text, lambda name: r"(?ms)(^\s*PIN " + name + r"\n.*?PORT\n)(.*?)(?=^\s*END\n)")
+
+        def damage(folder):
+            replace_file(folder, "pic.def", damaged_def)
+            replace_file(folder, "pic.lef", damaged_lef)
+        self.assert_detected("pin-sides", damage, f"does not run")
+
+    def test_pin_order_file_changed(self):
+        # The hand-off's pin-order file against the configuration's own, or
+        # against itself where the configuration keeps none, with two pins
+        # traded in the copy
+        text = self.read_original("pins")
+        lines = text.split("\n")
+        index = next(k for k, line in enumerate(lines) if line and not line.startswith("#")
+                     and lines[k + 1] and not lines[k + 1].startswith("#"))
+        lines[index], lines[index + 1] = lines[index + 1], lines[index]
+        pin_order = self.options.pin_order or self.paths["pins"]
+        outline = self.options.outline or os.path.join(os.path.dirname(os.path.abspath(self.paths["def"])), "outline.txt")
+        folder = linked_copy(self.paths)
+        try:
+            if not self.options.outline:
+                die = views.read_def(self.paths["def"])["die"]
+                with open(os.path.join(folder, "outline.txt"), "w") as handle:
+                    handle.write(f"die, um\t{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}\n")
+                outline = os.path.join(folder, "outline.txt")
+            arguments = ["--config", self.options.config, "--signoff-csv", self.options.signoff_csv,
+                         "--pin-order", pin_order, "--outline", outline]
+            code, items, output = run_check(["--dir", self.options.dir] + arguments, only="own-abstract")
+            self.assertEqual(items.get("own-abstract", ("missing",))[0], "PASS", output)
+            replace_file(folder, "pic.pins", "\n".join(lines))
+            code, items, output = run_check(["--dir", folder] + arguments, only="own-abstract")
+        finally:
+            shutil.rmtree(folder)
+        self.assertNotEqual(code, 0, output)
+        self.assertEqual(items.get("own-abstract", ("missing",))[0], "FAIL", output)
+        self.assertIn("differs from", items["own-abstract"][1], output)
 
     def test_liberty_corners_swapped(self):
         for key in ("lib_slow", "lib_fast"):

@@ -1143,12 +1143,14 @@ class Views:
             raise ViewError(f"{path} gives no register arrivals")
         return arrivals
 
-    def __init__(self, paths, signoff_csv, config, start=None, clock_tree=None):
+    def __init__(self, paths, signoff_csv, config, start=None, clock_tree=None, pin_order=None, outline=None):
         self.paths = paths
         self.signoff_csv = signoff_csv
         self.config = config
         self.start = start
         self.clock_tree = clock_tree
+        self.pin_order = pin_order
+        self.outline = outline
         self.cache = {}
 
     def get(self, key, reader):
@@ -1899,6 +1901,42 @@ def item_abstract_unchanged(views):
                   f"pins equal those of {views.start}; obstructions not compared")
 
 
+def read_outline(path):
+    with opened(path) as handle:
+        for line in handle:
+            match = re.fullmatch(r"die, um\t([\d.]+) x ([\d.]+)", line.rstrip("\n"))
+            if match:
+                return float(match.group(1)), float(match.group(2))
+    raise ViewError(f"{path} has no line 'die, um<TAB>W x H'")
+
+
+def item_own_abstract(views):
+    problems = []
+    planned = read_pins(views.pin_order)
+    handed = views.pins()
+    for side in sorted(set(planned["order"]) | set(handed["order"])):
+        ours = handed["order"].get(side, [])
+        theirs = planned["order"].get(side, [])
+        if ours != theirs:
+            first = next((k for k in range(min(len(ours), len(theirs))) if ours[k] != theirs[k]), min(len(ours), len(theirs)))
+            problems.append(f"{FILES['pins']} differs from {views.pin_order} on {side} at position {first + 1}")
+    width, height = read_outline(views.outline)
+    macro = views.lef()
+    if macro["size"] is None:
+        raise ViewError("the macro has no SIZE")
+    if abs(macro["size"][0] - width) > SIZE_TOLERANCE or abs(macro["size"][1] - height) > SIZE_TOLERANCE:
+        problems.append(f"the LEF's SIZE {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um is not the floorplan's die "
+                        f"{width:.3f} x {height:.3f} um")
+    die = views.def_()["die"]
+    if abs(die[2] - die[0] - width) > SIZE_TOLERANCE or abs(die[3] - die[1] - height) > SIZE_TOLERANCE:
+        problems.append(f"the DEF's DIEAREA {die} is not the floorplan's die {width:.3f} x {height:.3f} um")
+    if problems:
+        return False, "; ".join(problems)
+    counts = ", ".join(f"{len(names)} on {side}" for side, names in planned["order"].items())
+    return True, (f"{FILES['pins']} equals {views.pin_order} ({counts}); LEF SIZE and DEF DIEAREA are the floorplan's die "
+                  f"{width:.3f} x {height:.3f} um")
+
+
 ITEMS = [
     ("lef-macro", item_lef_macro),
     ("pin-names", item_pin_names),
@@ -1929,6 +1967,8 @@ def arguments(argv=None):
     parser.add_argument("--start", help="views of the configuration whose abstract must be kept (an ECO's start, or pic for pic140)")
     parser.add_argument("--clock-tree", help="folder of the clock-tree check's reports on these views, whose register "
                                              "arrivals bound the port budgets' reference latency")
+    parser.add_argument("--pin-order", help="the configuration's own pin-order file, which the hand-off's must equal")
+    parser.add_argument("--outline", help="the floorplan's figures (floorplan.txt), whose die the abstract must have")
     options = parser.parse_args(argv)
     paths = {key: getattr(options, key) or os.path.join(options.dir, name) for key, name in FILES.items()}
     return options, paths
@@ -1936,8 +1976,12 @@ def arguments(argv=None):
 
 def main(argv=None):
     options, paths = arguments(argv)
-    views = Views(paths, options.signoff_csv, options.config, options.start, options.clock_tree)
-    items = ITEMS + ([("abstract-unchanged", item_abstract_unchanged)] if options.start else [])
+    if bool(options.pin_order) != bool(options.outline):
+        print(f"{CHECK}: FAIL --pin-order and --outline go together")
+        return 1
+    views = Views(paths, options.signoff_csv, options.config, options.start, options.clock_tree, options.pin_order, options.outline)
+    items = ITEMS + ([("abstract-unchanged", item_abstract_unchanged)] if options.start else []) \
+        + ([("own-abstract", item_own_abstract)] if options.pin_order else [])
     selected = items
     if options.only:
         wanted = options.only.split(",")
