@@ -1582,8 +1582,8 @@ u_code_rep/u_mem   S    MX           north      30.24, 30.24
 u_code_cor/u_mem   S    MX           north      1,158.80, 30.24
 u_raw0/u_mem       T    R0           south      100.04, 1,043.28
 u_raw1/u_mem       T    R0           south      521.68, 1,043.28
-u_res0/u_mem       T    R0           south      1,034.72, 1,043.28
-u_res1/u_mem       T    R0           south      1,456.36, 1,043.28
+u_res0/u_mem       T    R0           south      1,045.76, 1,043.28
+u_res1/u_mem       T    R0           south      1,467.40, 1,043.28
 =================  ===  ===========  =========  ======================
 
 The keep-outs are pic's: 20 um on a pin edge and 5 um elsewhere, as hard
@@ -1618,17 +1618,23 @@ under its pins (review row W1). From the RTL's interfaces:
 
 The register port and the register bank sit in the middle band next to the
 west pins, and the block controller in the middle band's centre, so the
-register port's traffic does not cross row T at all. That is about 240 nets against about 620 usable tracks.
-Any channel of 40 um (114 usable tracks) carries its own share, so the 216.2
-um are split 30%, 40% and 30% to leave the centre, which also takes the
-canceller's cells round the buffers' pins, the most room:
+register port's traffic does not cross row T at all. That is about 240 nets
+against about 620 usable tracks. Any channel of 40 um (114 usable tracks)
+carries its own share. The first layouts split the 216.2 um 30%, 40% and
+30%, and the centre channel's south mouth then held 93 of the 97 gcells that
+global routing found over capacity, because the placer had filled the
+channels with the combiner's, the canceller's and the estimate receiver's
+cells (run 31, layout B). The centre channel therefore takes 45% and the east
+channel, which carried the fewest nets, 25%, and soft placement blockages
+over the three channels, from row T's pin halo to its north keep-out, keep
+them for the nets that cross:
 
 =========  =========  ======================  =============  ======================
 Channel    Width, um  Metal2 + Metal4 tracks  Usable tracks  Nets planned
 =========  =========  ======================  =============  ======================
 west       64.80      308                     185            about 60, and shared
-centre     86.40      410                     247            about 82, and shared
-east       65.52      312                     187            about 56, and shared
+centre     97.44      464                     278            about 82, and shared
+east       54.48      259                     156            about 56, and shared
 =========  =========  ======================  =============  ======================
 
 The placed layout is measured against this list by

@@ -7,9 +7,11 @@ set macro_plan [file join [file dirname [info script]] picw_floorplan.tcl]
 set pin_plan [file join [file dirname [info script]] picw_io.tcl]
 set pin_order_file [file join [file dirname [info script]] picw.pins]
 
-# Open channels of row T from west to east, in um between the keep-outs'
-# outer edges and the core edge or each other
-set channel_shares {west 0.30 centre 0.40 east 0.30}
+# Open channels of row T from west to east, as shares of the width between
+# the keep-outs' outer edges and the core edges, and held for the nets that
+# cross by soft blockages
+set channel_shares {west 0.30 centre 0.45 east 0.25}
+set soft_channels 1
 
 # Units of the north band, above row T: the link side of each link
 set north_units {u_sample_in u_result_out}

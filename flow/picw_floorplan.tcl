@@ -84,6 +84,20 @@ foreach name {u_raw0/u_mem u_raw1/u_mem u_code_rep/u_mem u_res0/u_mem u_res1/u_m
     metal1_moat $name
 }
 
+# The placer fills open channels with logic, and their mouths then overflow
+# in global routing, so the channels of row T, from its pin halo to its
+# north keep-out, are kept for the nets that cross by soft blockages
+if {[info exists soft_channels] && $soft_channels} {
+    set channel_south [expr {$row_t - $pin_halo}]
+    set channel_north [expr {$row_t + $res_height + $side_halo}]
+    foreach {west east} [list \
+        $core_west [expr {$raw0_x - $side_halo}] \
+        [expr {$raw1_x + $raw_width + $side_halo}] [expr {$res0_x - $side_halo}] \
+        [expr {$res1_x + $res_width + $side_halo}] $core_east] {
+        set blockage [create_blockage -region [list $west $channel_south $east $channel_north] -soft]
+    }
+}
+
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
 
 # Where the pins go: the north links over the channel that each crosses,

@@ -1,9 +1,11 @@
-"""Nets that cross picw's row T, by channel, from a placed or routed DEF.
+"""Nets through picw's row T, by channel, from a placed or routed DEF.
 
-A net crosses when it has a pin north of row T's south edge plus the macro
-height above it and a pin south of that edge. It is counted to the channel
-nearest the middle of its pins' x span. Macro pins and the clock nets are
-left out; the clock tree is counted apart by the tree report.
+A net is counted at the cut halfway up the raw buffers (row T's south edge
+plus 59 um), where all four macros stand, when its pins lie on both sides of
+the cut. Those nets can only pass in an open channel on Metal2 or Metal4, and
+each is counted to the channel of its pin nearest the cut. Nets that reach
+from south of row T to north of its top are counted apart as through nets.
+Macro pins are left out, so a macro's own pin fans do not count.
 
 Usage: crossings.py DEF [--list FILE]
 """
@@ -41,60 +43,77 @@ def read_def(path):
     return places, pins, nets
 
 
+def unit_of(name):
+    unit = name.split("/")[0]
+    if unit == "u_estimate_in" and "/" in name:
+        register = name.split("/")[1]
+        if register.startswith("s_"):
+            return "strong staging"
+        if register.startswith("w_"):
+            return "weak staging"
+        if register.startswith(("queue", "data_q")):
+            return "estimate link side"
+    return unit
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--list", help="write each crossing net with its channel")
+    parser.add_argument("--list", help="write each counted net with its channel")
     args = parser.parse_args()
     places, pins, nets = read_def(args.def_file)
     missing = [name for name in ROW_T if name not in places]
     if missing:
         sys.exit(f"crossings: no {', '.join(missing)} in {args.def_file}")
     south = min(places[name][2] for name in ROW_T)
-    north = south + 191.34
+    cut = south + 59.0
+    top = south + 191.34
     edges = sorted((places[name][1], places[name][1] + 416.64) for name in ROW_T)
-    channel_spans = {"west": (None, edges[0][0]), "centre": (edges[1][1], edges[2][0]), "east": (edges[3][1], None)}
+
+    def channel_of(x):
+        if x < (edges[0][0] + edges[0][1]) / 2:
+            return "west"
+        if x > (edges[3][0] + edges[3][1]) / 2:
+            return "east"
+        return "centre"
+
     counts = Counter()
-    by_unit = defaultdict(Counter)
+    through = Counter()
+    by_units = defaultdict(Counter)
     listing = []
     for net, terminals in nets.items():
-        if net in ("clk", "cfg_clk") or net.startswith("clknet") or "clk" in net and net.startswith("CTS"):
-            continue
         points = []
-        units = set()
         for owner, pin in terminals:
             if owner == "PIN":
                 if pin in pins:
-                    points.append(pins[pin])
-                    units.add("port")
+                    points.append((pins[pin], "port " + pin.split("[")[0]))
                 continue
             owner = owner.replace("\\", "")
-            if owner in places:
-                master, x, y = places[owner]
-                if owner.endswith("/u_mem"):
-                    continue
-                points.append((x, y))
-                units.add(owner.split("/")[0])
+            if owner in places and not owner.endswith("/u_mem"):
+                points.append((places[owner][1:], unit_of(owner)))
         if len(points) < 2:
             continue
-        if not (min(y for x, y in points) < south and max(y for x, y in points) > north):
+        heights = [y for (x, y), _ in points]
+        if not min(heights) < cut < max(heights):
             continue
-        middle = (min(x for x, y in points) + max(x for x, y in points)) / 2
-        centres = {name: ((lo if lo is not None else 0) + (hi if hi is not None else 2 * lo)) / 2 if hi is not None else lo + 30
-                   for name, (lo, hi) in channel_spans.items()}
-        centres["west"] = edges[0][0] / 2
-        channel = min(centres, key=lambda name: abs(centres[name] - middle))
+        nearest = min(points, key=lambda point: abs(point[0][1] - cut))
+        channel = channel_of(nearest[0][0])
         counts[channel] += 1
-        by_unit[channel][" ".join(sorted(units))] += 1
-        listing.append(f"{channel}\t{net}\t{' '.join(sorted(units))}")
-    print(f"row T south edge {south:.2f} um; crossing nets by channel (clock nets apart)")
+        if min(heights) < south and max(heights) > top:
+            through[channel] += 1
+        above = sorted({unit for (x, y), unit in points if y > cut})
+        below = sorted({unit for (x, y), unit in points if y < cut})
+        by_units[channel][f"{', '.join(above)} / {', '.join(below)}"] += 1
+        listing.append(f"{channel}\t{net}\t{', '.join(above)} / {', '.join(below)}")
+    print(f"row T south edge {south:.2f} um, cut at {cut:.2f} um")
+    print("channel\tnets at the cut\tthrough nets\tlargest groups (units above / below)")
     for channel in ("west", "centre", "east"):
-        print(f"{channel}\t{counts[channel]}")
-        for units, count in by_unit[channel].most_common(6):
-            print(f"\t{count}\t{units}")
-    print(f"total\t{sum(counts.values())}")
+        groups = "; ".join(f"{count} {units}" for units, count in by_units[channel].most_common(4))
+        print(f"{channel}\t{counts[channel]}\t{through[channel]}\t{groups}")
+    print(f"total\t{sum(counts.values())}\t{sum(through.values())}")
     if args.list:
-        open(args.list, "w").write("\n".join(listing) + "\n")
+        with open(args.list, "w") as handle:
+            handle.write("\n".join(listing) + "\n")
 
 
 if __name__ == "__main__":
