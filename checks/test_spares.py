@@ -350,27 +350,28 @@ class DamagedSpares(unittest.TestCase):
         self.assert_fault(self.check_copy(text), "open", f"tie net {net_name} does not reach {component}/{pin}")
 
     def test_tie_nets_shorted(self):
-        cluster = sorted(self.checker.clusters)[0]
-        high, low = f"spare_{cluster}_hi", f"spare_{cluster}_lo"
-        trunks = {}
-        for net_name in (high, low):
-            nodes = self.checker.tie_graphs[net_name][0]
-            trunks[net_name] = [node["shapes"][0][1] for node in nodes if node["trunk"]]
-            self.assertTrue(trunks[net_name], f"{net_name} has no trunk")
-        vias = [x for x, _, _ in self.cluster_vias(cluster)]
-        # A north-south Metal2 wire from one trunk to the other, clear of every stub
-        for upper in trunks[high]:
-            for lower in trunks[low]:
-                left, right = max(upper[0], lower[0]) + 500, min(upper[2], lower[2]) - 500
-                for x in range(int(left) // 10 * 10, int(right), 10):
-                    if all(abs(x - via) >= 600 for via in vias):
-                        y1, y2 = (upper[1] + upper[3]) / 2, (lower[1] + lower[3]) / 2
-                        net = self.design.nets[high]
-                        bridge = self.wire(net, "Metal2", x, whole(min(y1, y2)), x, whole(max(y1, y2)))
-                        text = self.rebuilt(self.text, high, elements=net.elements + [bridge])
-                        self.assert_fault(self.check_copy(text), "short", f"tie nets {high} and {low} touch")
-                        return
-        self.fail(f"no place to join {high} and {low} clear of the stubs")
+        # A north-south Metal2 wire from one trunk to the other, clear of every
+        # stub, in the first cluster whose trunks leave room for one
+        for cluster in sorted(self.checker.clusters):
+            high, low = f"spare_{cluster}_hi", f"spare_{cluster}_lo"
+            trunks = {}
+            for net_name in (high, low):
+                nodes = self.checker.tie_graphs[net_name][0]
+                trunks[net_name] = [node["shapes"][0][1] for node in nodes if node["trunk"]]
+                self.assertTrue(trunks[net_name], f"{net_name} has no trunk")
+            vias = [x for x, _, _ in self.cluster_vias(cluster)]
+            for upper in trunks[high]:
+                for lower in trunks[low]:
+                    left, right = max(upper[0], lower[0]) + 500, min(upper[2], lower[2]) - 500
+                    for x in range(int(left) // 10 * 10, int(right), 10):
+                        if all(abs(x - via) >= 600 for via in vias):
+                            y1, y2 = (upper[1] + upper[3]) / 2, (lower[1] + lower[3]) / 2
+                            net = self.design.nets[high]
+                            bridge = self.wire(net, "Metal2", x, whole(min(y1, y2)), x, whole(max(y1, y2)))
+                            text = self.rebuilt(self.text, high, elements=net.elements + [bridge])
+                            self.assert_fault(self.check_copy(text), "short", f"tie nets {high} and {low} touch")
+                            return
+        self.fail("no cluster leaves room to join its tie nets clear of the stubs")
 
     def test_via_hangs_off_another_stub(self):
         # Pin B loses its own stub and is joined by a Metal2 jog to the Via1 of
