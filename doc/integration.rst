@@ -15,7 +15,10 @@ lanes, and pic6, with six. Both have the top ``pic`` with the same ports,
 clocks, modes and pin order, so a chip takes either one. pic6_eco1 is pic6
 with a functional ECO, and pic140 is pic closed at 140 MHz. picb is pic laid
 out again with spare cells for metal-only changes, and picb_eco1 is picb with
-the first of them. This document describes pic, and the last sections give
+the first of them. picc is the low-power revision on pic's outline and pins.
+picw is picc laid out for another chip's landscape slot, with its links on
+the north edge and its control pins on the west edge, so it does not drop
+into pic's slot. This document describes pic, and the last sections give
 what differs in the others.
 
 
@@ -163,8 +166,8 @@ in pic.pins.
    * - north
      - reg_req, reg_we, reg_addr[0] to reg_addr[11], reg_wdata[0] to
        reg_wdata[31], reg_ack, reg_rdata[0] to reg_rdata[31], then clk, rst_n,
-       cfg_clk, cfg_rst_n, then scan_en, test_mode, scan_in[0] to scan_in[7],
-       scan_out[0] to scan_out[7]
+       cfg_clk, cfg_rst_n, then scan_en, scan_in[0] to scan_in[7],
+       scan_out[0] to scan_out[7], test_mode
 
 The west pins are on Metal3 and the north pins on Metal4. The sample group
 lies near the south-west corner, the estimate group in the middle of the edge
@@ -685,3 +688,94 @@ picb):
    * - Spare inventory
      - pic_spares.txt
      - pic_spares.txt, the same clusters at the same sites
+
+
+Landscape derivative (picw)
+===========================
+
+picw is picc laid out for the compact timing receiver, whose floorplan gives
+the PIC a landscape slot south of its tracking engine, with the
+configuration bus and test controller arriving from the west. Its function,
+register map, netlist, constraints, modes and spare cells are picc's, and
+its layout, pins and timing views are its own (doc/plan.rst, Derivative
+picw). ``make CONFIG=picw handoff`` writes its views, with pic_spares.txt,
+into build/picw/handoff/ under the usual file names, and check-views holds
+its abstract to its own pin-order file, flow/picw.pins, and to its
+floorplan's die.
+
+Outline and pins
+----------------
+
+The die is 1,973.55 um wide and 1,315.70 um tall (2,596,600 um2), with the
+core inset by 30.24 um on the west and south, 30.03 um on the east and 30.50
+um on the north. The pins sit on two edges, and nothing is on the south or
+east edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Order
+     - Place
+   * - north
+     - smp_data[0] to smp_data[31], smp_valid, smp_ready, then est_data[0]
+       to est_data[63], est_valid, est_ready, then acc_data[0] to
+       acc_data[53], acc_valid, acc_ready, west to east
+     - Metal4 at 3.36 um pitch; samples from x = 40.32 um, estimates from
+       882.84 um, results from 1,748.88 to 1,933.68 um
+   * - west
+     - scan_in[0] to scan_in[7], scan_out[0] to scan_out[7], scan_en,
+       test_mode, clk, rst_n, cfg_clk, cfg_rst_n, reg_req, reg_we,
+       reg_addr[0] to reg_addr[11], reg_wdata[0] to reg_wdata[31], reg_ack,
+       reg_rdata[0] to reg_rdata[31], south to north
+     - Metal3 at 3.36 um pitch, from y = 464.64 um (scan_in[0]) to 800.64 um
+       (reg_rdata[31]); clk at 525.12 um
+
+The tracking engine's sample, estimate and result pins should face the
+north pins in the same order, so that the links route straight down into
+the block. Each link lies over the open channel of the block's row of
+buffers through which it crosses, and the chip's wiring must reach the
+pins from the north on Metal4 or above. The block's TopMetal1 supply straps
+run north to south at 75.6 um pitch (25 VDD, 26 VSS) and are fed by the
+chip's TopMetal2 straps at the points of signoff/picw_power.toml, as in pic.
+
+What differs from picc
+----------------------
+
+For the chip, these differ from picc (run 31 in runs/ for picw, run 28 for
+picc):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - picc
+     - picw
+   * - Outline
+     - 1,407.15 x 1,829.295 um, west edge 1.3 times the north edge
+     - 1,973.55 x 1,315.70 um, north edge 1.5 times the west edge
+   * - Links
+     - west edge, south to north
+     - north edge, west to east
+   * - Register port, clocks, resets, test pins
+     - north edge, west part
+     - west edge, beside the middle of the block
+   * - Macros
+     - a column of rows at the east core edge
+     - code memories on the south core edge, sample and residual buffers in
+       a row below the north band
+   * - Register clock arrival, mean at slow and fast
+     - 1.815 ns, 0.775 ns (skew 0.191, 0.110 ns)
+     - 1.702 ns, 0.733 ns (skew 0.184, 0.104 ns)
+   * - Power on the workload, typical corner
+     - 27.6 mW
+     - 27.7 mW
+   * - Timing views, SPEF
+     - those of picc's layout
+     - those of picw's layout, whose arcs and insertion delays differ
+   * - Spare inventory
+     - pic_spares.txt, picb's sites
+     - pic_spares.txt, the same 102 clusters at picw's own sites
+

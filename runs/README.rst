@@ -307,6 +307,16 @@ last pass.
      - 0
      - 0
      - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430, 959,467
+   * - 31 picw, landscape derivative, layouts A to E and whole sign-off
+     - 4891ec1
+     - sign-off, PASS, power 27.738 mW, own checks pass (spare short test
+       mended)
+     - +1.208
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 961,574
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -363,4 +373,11 @@ breakdown of picc and the clock-gate timing tables of power/gate_checks.tcl,
 power/tree.py gives the tree figures, and picc.png is its layout with the
 gated subtrees marked, drawn by power/picture.py. 29-ci.txt is CI's step lines on 1809c24 with each
 step's time. 30-release.rst is release 1.5, with
-30-release-excerpt.txt.
+30-release-excerpt.txt. 31-picw.rst is picw's landscape layout and its
+sign-off, with 31-signoff-excerpt.txt, 31-worst-paths.txt,
+31-port-margins.txt (written by picw/port_margins.py), 31-clock-tree.txt,
+31-spares.txt and 31-crossings.txt (written by picw/crossings.py);
+31-picw-place.png and 31-picw-congestion.png are layout E's placement and
+congestion map and 31-picw-congestion-b.png layout B's (drawn by
+picw/pictures.tcl), power/picw/ holds its power breakdown, and picw.png is
+its final layout.

@@ -111,3 +111,19 @@ picc,setup_slack_ns,1.1169
 picc,synth_cells,36144
 picc,timed_endpoints,40856
 picc,wire_length_um,2.77009e+06
+picw,bench_block_interval,4214
+picw,bench_workload_end_ns,401073
+picw,bench_workload_start_ns,91432
+picw,cell_area_um2,961574
+picw,core_area_um2,2.40109e+06
+picw,die_area_um2,2.5966e+06
+picw,excepted_endpoints,688
+picw,exceptions,8
+picw,hold_slack_ns,0.058291
+picw,max_delays_ns,58.6957
+picw,period_ns,8.6957
+picw,power_mw,27.7375
+picw,setup_slack_ns,1.20809
+picw,synth_cells,36144
+picw,timed_endpoints,40856
+picw,wire_length_um,2.83763e+06
