@@ -144,6 +144,31 @@ picc
   clock-tree session, which this router's tree builder reads and OpenROAD's
   own does not (flow/cts.tcl).
 
+picw
+====
+
+- picw's synthesized netlist is picc's byte for byte, so its proofs, gate
+  monitor, coverage and mutants, which ran again in run 31, cannot find
+  anything that picc's did not. The layout-dependent checks (sign-off's
+  gate-level bench, scan shift, reset X, latency, loops and the views) are
+  picw's own.
+- The soft blockages keep the placer's cells out of row T's channels, so
+  part of the combiner (149 cells) and the canceller's wiring sit in the
+  north band or cross the centre channel instead. The centre channel
+  carries 268 nets at the cut through the raw buffers against 278 usable
+  tracks, the least headroom of the three (runs/31-crossings.txt).
+- The north band is set by its 12-row floor and not by equal density, and
+  it starts at 0.205 against the middle band's 0.446. Its cells are the link
+  registers, so the band is mostly wiring room.
+- The spare grid's offsets and the control sites were fitted to the cells of
+  picw's first placements; another layout of the same floorplan moved a
+  repair buffer to 407 um from the nearest spare (layout D, run 31) before
+  one north site was moved.
+- The place-stage congestion maps and crossing counts come from OpenROAD's
+  global router on the placed DEF, not from the router's own global route.
+- picw draws 0.163 mW more than picc on the workload, for its longer clock
+  root and link wires.
+
 Not run
 =======
 
@@ -163,10 +188,11 @@ and passed on the same layouts in runs 10, 13, 15, 18, 23, 24 and 28. The lock
 check has nothing to compare in a clone, so it ran in the checkout.
 
 To keep CI within its 20 minutes, these are left to ``make signoff`` (runs 23
-to 25 and 28):
+to 25, 28 and 31):
 
-- picb's flow through placement and spare check, which picc's steps repeat
-  with the same spare plan on its own netlist
+- picb's and picc's flow through placement and spare check, which picw's
+  steps repeat with picc's netlist and the same spare kinds on the landscape
+  floorplan and its own spare plan
 - picb's early sign-off
 - the spare check's fault tests
 - picb_eco1's and picc's coverage and mutants
