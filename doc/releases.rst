@@ -30,7 +30,7 @@ and run again (runs/30-release.rst). The commits after b8820c9 change
 documents and run records only.
 
 New in this release is picc, the low-power revision (doc/plan.rst, Revision C,
-low power). It takes picb ECO 1's patched sources with six variant files under
+low power). It takes picb ECO 1's patched sources with seven variant files under
 variants/picc/. These put clock gates at the root of each pipeline stage that
 open only in the cycle in which a sample enters it, a gate above the estimate
 receiver's staging banks, and the residual buffers' input flops behind their
@@ -538,6 +538,80 @@ goal of at most 30.0 mW (signoff/picc.limits.toml). Its figures are from run
      - below 3% per rail
      - 0.069% (0.82 mV)
      - 0.067% (0.81 mV)
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+
+picw
+----
+
+picw has picc's targets and limits with the landscape slot's die area of at
+most 2,600,000 um2 (signoff/picw.limits.toml). Its figures are from run 31
+(commit 4891ec1), set against picc's run 28:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Target
+     - Specification
+     - picw
+     - picc
+   * - Outline and starting utilization
+     - north edge 1.5 times the west edge, at most 2,600,000 um2, 54%
+       +-0.5%
+     - 1,973.55 x 1,315.70 um, 2,596,600 um2, goal met; abstract held to
+       flow/picw.pins and the floorplan's die; 738,475 um2 at the
+       floorplan, 54.02%, spares counted
+     - pic's, 2,574,092 um2; 54.44%
+   * - Pins
+     - links on the north edge, samples, estimates, results from west to
+       east, LSB first; register port, clocks, resets and test pins on the
+       west edge
+     - as specified, from flow/picw.pins; nothing on the south and east
+       edges
+     - links on the west edge, the rest on the north edge
+   * - Power on the workload
+     - at most 30.0 mW, typical corner, whole run, extracted
+     - 27.738 mW, goal met: clock network 7.86, registers 15.69, logic
+       3.68, macros 0.49, leakage 0.01 (runs/31-picw.rst)
+     - 27.575 mW
+   * - Compute clock, slow corner
+     - 115 MHz (8.6957 ns), 3% setup uncertainty, 5% OCV
+     - setup slack +1.208 ns, TNS 0; worst path a replica lane's carrier NCO
+       (runs/31-worst-paths.txt)
+     - +1.117 ns
+   * - Hold at the fast and slow corners
+     - 50 ps uncertainty
+     - +0.058 ns, +0.288 ns
+     - +0.084 ns, +0.250 ns
+   * - Scan shift mode, chains
+     - 20 MHz, full scan
+     - setup +34.59 ns; 7 chains of 1,325 and one of 135 shift intact
+     - +34.65 ns; the same chains
+   * - Block interval, latency
+     - at most 4,300 cycles, at most 11 cycles
+     - 4,214 cycles, goal met; 10 cycles
+     - 4,214 cycles, 10 cycles
+   * - Clock tree
+     - fanout at most 8, clock slew limit
+     - 2,164 buffers, 273,084 um; skew 0.184 ns slow, 0.104 ns fast
+     - 2,118 buffers, 270,693 um; 0.191 ns, 0.110 ns
+   * - Size
+     - about 31,000 cells plus six SRAMs
+     - 36,144 synthesized cells (picc's netlist), 961,574 um2 of standard
+       cells routed
+     - 36,144, 959,467 um2
+   * - Spare cells
+     - picb's 680 cells in 102 clusters
+     - the same clusters at picw's own sites, largest distances 282 to 319
+       um by type
+     - picb's sites, 308 to 331 um (run 23)
+   * - Static IR drop
+     - below 3% per rail
+     - 0.070% (0.84 mV)
+     - 0.069% (0.82 mV)
    * - DRC and LVS
      - clean, no waiver
      - 0 markers, LVS clean
