@@ -12,6 +12,16 @@ and block interval 4,214 cycles (at most 4,300). Every own check passed
 (runs/31-signoff-excerpt.txt), once the spare check's short test had been
 mended as described below.
 
+Lock
+----
+
+The lock's signoff/picw.limits.toml (picc's limits with the slot's die area
+of at most 2,600,000 um2) is copied unchanged and included by
+signoff/picw.toml. ``signoff run --only lock`` passed for all eight
+configurations in the checkout at commit 4125dc6, each with every locked
+item compared (3 of 3 items for pic, pic6, pic140, picc and picw, 2 of 2 for
+pic6_eco1, picb and picb_eco1; runs/31-lock.txt), and again inside run 31.
+
 Floorplan
 ---------
 

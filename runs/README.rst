@@ -376,7 +376,7 @@ step's time. 30-release.rst is release 1.5, with
 30-release-excerpt.txt. 31-picw.rst is picw's landscape layout and its
 sign-off, with 31-signoff-excerpt.txt, 31-worst-paths.txt,
 31-port-margins.txt (written by picw/port_margins.py), 31-clock-tree.txt,
-31-spares.txt and 31-crossings.txt (written by picw/crossings.py);
+31-spares.txt, 31-lock.txt and 31-crossings.txt (written by picw/crossings.py);
 31-picw-place.png and 31-picw-congestion.png are layout E's placement and
 congestion map and 31-picw-congestion-b.png layout B's (drawn by
 picw/pictures.tcl), power/picw/ holds its power breakdown, and picw.png is
