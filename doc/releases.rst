@@ -8,6 +8,46 @@ views and ran ``signoff run --release`` and every own check on each. The
 sign-off figures of each configuration are in the tables at the end of this
 document. The known weaknesses and what was not run are in doc/weaknesses.rst.
 
+Release 1.6
+===========
+
+Release 1.6 is commit ada99f8, with pic, pic6, pic6_eco1, pic140, picb,
+picb_eco1, picc and picw. ``make release`` in a fresh clone of it, with an
+empty build folder, rebuilt every configuration from the RTL to the hand-off
+views and ran ``signoff run --release`` on each. All eight gave SIGNOFF PASS
+with nothing open (29 checks, 30 for the two ECOs with their frozen checks and
+goals), and every own check passed on each, picw's floorplan check on its
+landscape targets, its views check against its own pin-order file and die
+and its spare check with its fault tests included (run 33, 157 min 27 s,
+runs/33-release.rst).
+
+The final DEFs of pic, pic6, pic6_eco1, pic140, picb, picb_eco1 and picc are
+identical, byte for byte, to release 1.5's, and picw's to run 31's, so the
+figures of each sign-off are those of the tables below. The commits after
+ada99f8 change documents and run records only.
+
+New in this release is picw, picc laid out for a second chip's landscape slot
+(doc/plan.rst, Derivative picw). It keeps picc's sources, synthesis,
+constraints and spare cells, and has its own outline (north edge 1.5 times
+the west edge), pins (links on the north edge, control and test pins on the
+west edge, from flow/picw.pins), macro rows with channels sized from the nets
+that cross them, north band, grid, tree and spare sites. Run 31 gave SIGNOFF
+PASS with its goals (die area, power, block interval) and every own check
+passed. The floorplan stage now takes its macro rows and pin placement from
+the configuration's settings, and the other seven configurations' final DEFs
+rebuild unchanged. The views check holds picw's abstract to its own pin-order
+file and die, and gained fault tests for two swapped pins and a changed
+pin-order file.
+
+The hand-off views are those of release 1.5, with build/picw/handoff/ for
+picw, which holds pic_spares.txt like picb's, picb_eco1's and picc's. The lock
+check has nothing to compare in a clone, so it ran in the checkout and passed
+for all eight (run 31). Not run: the DRC density rules, chip-level timing of
+the Liberty views, capture mode as a timing mode, simulation of the hand-off
+netlists beyond sign-off's and the own gate-level checks, the SRAM's cycle
+time at 140 MHz, a metal-only ECO made by a chip team from pic_spares.txt,
+and picc's and picw's power on another workload. Nothing was open.
+
 Release 1.5
 ===========
 

@@ -172,7 +172,7 @@ picw
 Not run
 =======
 
-At release 1.5 (run 30), the following were not run:
+At release 1.6 (run 33), the following were not run:
 
 - the DRC density rules
 - chip-level timing of the Liberty views
@@ -181,11 +181,11 @@ At release 1.5 (run 30), the following were not run:
   gate-level checks
 - the SRAM's cycle time at 140 MHz
 - a metal-only ECO made by a chip team from pic_spares.txt
-- picc's power on another workload
+- picc's and picw's power on another workload
 
 At a release sign-off runs the kit's main DRC rules only. The extra rules ran
-and passed on the same layouts in runs 10, 13, 15, 18, 23, 24 and 28. The lock
-check has nothing to compare in a clone, so it ran in the checkout.
+and passed on the same layouts in runs 10, 13, 15, 18, 23, 24, 28 and 31. The
+lock check has nothing to compare in a clone, so it ran in the checkout.
 
 To keep CI within its 20 minutes, these are left to ``make signoff`` (runs 23
 to 25, 28 and 31):
@@ -193,9 +193,12 @@ to 25, 28 and 31):
 - picb's and picc's flow through placement and spare check, which picw's
   steps repeat with picc's netlist and the same spare kinds on the landscape
   floorplan and its own spare plan
+- picw's equivalence of the placed netlist, which took over two minutes of
+  CI; sign-off's equivalence of its final netlist covers it
 - picb's early sign-off
 - the spare check's fault tests
-- picb_eco1's and picc's coverage and mutants
+- picb_eco1's, picc's and picw's coverage and mutants, and picw's bench (its
+  netlist is picc's, whose bench CI runs)
 
 picb's sign-off function checks in CI are pic's (the same RTL, design file
 contents and bench). The ECOs' layouts are made on their starts' routed

@@ -317,6 +317,26 @@ last pass.
      - 0
      - 0
      - 961,574
+   * - 32 CI with picw's steps, alone
+     - f5ceaa6
+     - all 28 steps pass in 15 min 47 s (two earlier attempts recorded)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - 33 release 1.6, clean checkout, make release (all eight configurations)
+     - ada99f8
+     - sign-off --release, PASS for all eight, own checks pass
+     - +1.031 (pic), +1.073 (pic6, pic6_eco1), +0.659 (pic140), +1.195 (picb,
+       picb_eco1), +1.117 (picc), +1.208 (picw)
+     - 0
+     - +0.052, +0.059, +0.061, +0.085, +0.081, +0.081, +0.084, +0.058
+     - 0
+     - 0
+     - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430, 959,467,
+       961,574
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -380,4 +400,5 @@ sign-off, with 31-signoff-excerpt.txt, 31-worst-paths.txt,
 31-picw-place.png and 31-picw-congestion.png are layout E's placement and
 congestion map and 31-picw-congestion-b.png layout B's (drawn by
 picw/pictures.tcl), power/picw/ holds its power breakdown, and picw.png is
-its final layout.
+its final layout. 32-ci.txt is CI's step lines on f5ceaa6, with the first run's
+on fc01ad0, and 33-release.rst is release 1.6, with 33-release-excerpt.txt.
