@@ -24,7 +24,7 @@ runs/33-release.rst).
 The final DEFs of pic, pic6, pic6_eco1, pic140, picb, picb_eco1 and picc are
 identical, byte for byte, to release 1.5's, and picw's to run 31's, so the
 figures of each sign-off are those of the tables below. The commits after
-ada99f8 change documents and run records only.
+ada99f8 change documents, run records and one CI step (.ci/run) only.
 
 New in this release is picw, picc laid out for a second chip's landscape slot
 (doc/plan.rst, Derivative picw). It keeps picc's sources, synthesis,

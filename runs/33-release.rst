@@ -31,4 +31,4 @@ chip-level timing of the Liberty views, capture mode as a timing mode,
 simulation of the hand-off netlists beyond sign-off's and the own gate-level
 checks, the SRAM's cycle time at 140 MHz, a metal-only ECO made by a chip team
 from the spare inventory, and picc's and picw's power on any workload but the
-locked one. The commits after ada99f8 change documents and run records only.
+locked one. The commits after ada99f8 change documents, run records and one CI step (.ci/run) only.
