@@ -324,10 +324,10 @@ $(LAYOUT_DIR)/pic.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd out=$@ -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # Hand-off views: abstract, netlist and both corners' SPEF from the final
-# DEF, then each corner's Liberty and each mode's constraints in a session
-# of their own
+# DEF, then each corner's functional and test Liberty and each mode's
+# constraints in a session of their own
 HANDOFF_VIEWS := pic.gds pic.lef pic.def pic.v pic.pins pic_slow.lib pic_fast.lib pic_slow.spef pic_fast.spef \
-                 pic_func.sdc pic_shift.sdc
+                 pic_test_slow.lib pic_test_fast.lib pic_func.sdc pic_shift.sdc pic_test.sdc
 handoff views: $(HANDOFF_DIR)/pic.lef
 
 $(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl \
@@ -337,7 +337,7 @@ $(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) fl
 $(HANDOFF_DIR)/pic.lef: $(STAMPS)/handoff
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/pic.gds $(LAYOUT_DIR)/pic.pins $(HANDOFF_DIR)/
-	for step in layout slow fast shift; do \
+	for step in layout slow fast test_slow test_fast shift test; do \
 	    PIC_VIEW_STEP=$$step PIC_VIEWS_DIR=$(HANDOFF_DIR) PIC_DEF=$(LAYOUT_DIR)/final.def PIC_SDC=$(SDC) \
 	        $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$step.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/views_$$step.log; exit 1; }; \

@@ -1,8 +1,9 @@
 # pic constraints, entry for every mode
 #
-# PIC_MODE selects the mode: func (functional, the default), shift (scan shift) or
-# flow. flow is func with scan_en and test_mode left free, which synthesis and
-# layout use so that repair also sees the scan paths.
+# PIC_MODE selects the mode: func (functional, the default), shift (scan shift),
+# test (the chip's test views: test_mode high, scan_en free) or flow. flow is
+# func with scan_en and test_mode left free, which synthesis and layout use so
+# that repair also sees the scan paths.
 
 if {![info exists PIC_MODE]} {
     if {[info exists ::env(PIC_MODE)]} {
@@ -21,7 +22,10 @@ switch -- $PIC_MODE {
     shift {
         source [file join $constraints_dir shift.sdc]
     }
+    test {
+        source [file join $constraints_dir test.sdc]
+    }
     default {
-        error "PIC_MODE must be func, shift or flow, not $PIC_MODE"
+        error "PIC_MODE must be func, shift, test or flow, not $PIC_MODE"
     }
 }
