@@ -58,6 +58,38 @@ def linked_copy(paths):
     return folder
 
 
+def pin_block(text, pin):
+    start = text.index(f'pin("{pin}")')
+    following = re.compile(r"\n\s*(?:pin|bus)\(").search(text, start + 1)
+    return start, following.start() if following else len(text)
+
+
+def without_timings(block, related):
+    # Timing groups of one pin whose related_pin is the given clock, found by
+    # their braces
+    kept = []
+    removed = 0
+    position = 0
+    for match in re.finditer(r"timing\(\)\s*\{", block):
+        if match.start() < position:
+            continue
+        depth = 0
+        end = match.end() - 1
+        while True:
+            depth += {"{": 1, "}": -1}.get(block[end], 0)
+            if depth == 0:
+                break
+            end += 1
+        group = block[match.start():end + 1]
+        if f'related_pin : "{related}";' in group:
+            line_start = block.rindex("\n", 0, match.start()) + 1
+            kept.append(block[position:line_start])
+            position = end + 2 if block[end + 1:end + 2] == "\n" else end + 1
+            removed += 1
+    kept.append(block[position:])
+    return "".join(kept), removed
+
+
 def replace_file(folder, name, content):
     # The copy holds links to the originals: drop the link before writing, so
     # that an original is never written through it.
@@ -212,6 +244,64 @@ class DamagedViews(unittest.TestCase):
         def damage(folder):
             replace_file(folder, "pic_fast.lib", text[:start] + block + text[end:])
         self.assert_detected("liberty-clocks", damage, "pic_fast.lib smp_valid is on cfg_clk")
+
+    def test_scan_en_cfg_clk_arcs_removed(self):
+        text = self.read_original("lib_test_slow")
+        start, end = pin_block(text, "scan_en")
+        block, removed = without_timings(text[start:end], "cfg_clk")
+        self.assertEqual(removed, 2, "scan_en should have a setup and a hold arc on cfg_clk")
+
+        def damage(folder):
+            replace_file(folder, "pic_test_slow.lib", text[:start] + block + text[end:])
+        self.assert_detected("test-clocks", damage, "pic_test_slow.lib scan_en is related to clk, and the netlist connects it to cfg_clk, clk")
+
+    def test_early_view_later_than_its_view(self):
+        # One output's clock-to-output table of an early view raised above the
+        # late view's, as if the early paths were slower
+        text = self.read_original("lib_slow_min")
+        start, end = pin_block(text, "acc_valid")
+        block = text[start:end]
+        values = re.search(r'cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', block)
+        self.assertIsNotNone(values, "acc_valid has no cell_rise table")
+        raised = ",".join(f"{float(value) + 0.2:.5f}" for value in values.group(1).split(","))
+        block = block[:values.start(1)] + raised + block[values.end(1):]
+
+        def damage(folder):
+            replace_file(folder, "pic_slow_min.lib", text[:start] + block + text[end:])
+        self.assert_detected("early-views", damage, "pic_slow_min.lib acc_valid cell_rise")
+
+    def test_scan_out_untimed_in_test_view(self):
+        text = self.read_original("lib_test_fast")
+        start, end = pin_block(text, "scan_out[7]")
+        block, removed = without_timings(text[start:end], "cfg_clk")
+        self.assertGreater(removed, 0)
+
+        def damage(folder):
+            replace_file(folder, "pic_test_fast.lib", text[:start] + block + text[end:])
+        self.assert_detected("test-arcs", damage, "pic_test_fast.lib has no timing arc on scan_out[7]")
+
+    def test_synchronizer_input_moved(self):
+        # The first stage of u_reg_port's compute reset synchronizer takes its
+        # own reset net as data, so rst_n no longer reaches cfg_clk
+        text = self.read_original("verilog")
+        begin = text.index("\\u_reg_port/u_compute_reset_sync/first_stage$")
+        finish = text.index(";", begin)
+        statement = text[begin:finish]
+        reset = re.findall(r"\.RESET_B\(([^()]*)\)", statement)
+        data = list(re.finditer(r"\.D\(([^()]*)\)", statement))
+        self.assertTrue(len(reset) == 1 and len(data) == 1, statement)
+        damaged = text[:begin + data[0].start(1)] + reset[0] + text[begin + data[0].end(1):]
+
+        def damage(folder):
+            replace_file(folder, "pic.v", damaged)
+        self.assert_detected("test-clocks", damage, "rst_n is related to cfg_clk, clk, and the netlist connects it to clk")
+
+    def test_test_sdc_holds_scan_en(self):
+        text = self.read_original("sdc_test")
+
+        def damage(folder):
+            replace_file(folder, "pic_test.sdc", text + "set_case_analysis 1 [get_ports {scan_en}]\n")
+        self.assert_detected("sdc-test", damage, "scan_en is held at 1 by set_case_analysis")
 
     def test_gds_top_cell_renamed(self):
         if not os.path.isfile(self.paths["gds"]):

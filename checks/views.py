@@ -25,6 +25,12 @@ SLACK_ALLOWANCE = 0.05
 SIZE_TOLERANCE = 0.001
 GDS_TOLERANCE = 1.0
 
+# Test mode of the test views and pic_test.sdc, which no limit entry names
+TEST_PERIOD = 50.0
+TEST_CASE = {"test_mode": "1"}
+TEST_BUDGETS = {"max": 10.0, "min": 0.0}
+BOTH_CLOCK_PORTS = ("scan_en", "rst_n", "cfg_rst_n")
+
 FILES = {
     "gds": "pic.gds",
     "lef": "pic.lef",
@@ -33,10 +39,17 @@ FILES = {
     "pins": "pic.pins",
     "lib_slow": "pic_slow.lib",
     "lib_fast": "pic_fast.lib",
+    "lib_test_slow": "pic_test_slow.lib",
+    "lib_test_fast": "pic_test_fast.lib",
+    "lib_slow_min": "pic_slow_min.lib",
+    "lib_fast_min": "pic_fast_min.lib",
+    "lib_test_slow_min": "pic_test_slow_min.lib",
+    "lib_test_fast_min": "pic_test_fast_min.lib",
     "spef_slow": "pic_slow.spef",
     "spef_fast": "pic_fast.spef",
     "sdc_func": "pic_func.sdc",
     "sdc_shift": "pic_shift.sdc",
+    "sdc_test": "pic_test.sdc",
 }
 
 
@@ -401,7 +414,8 @@ def read_verilog(path):
             if re.search(r"\b(input|output|inout)\b", header):
                 raise ViewError(f"{path}: module {name} has an ANSI header, which this check does not read")
             module = {"name": name, "order": [plain(p) for p in header.split(",") if p.strip()],
-                      "ports": {}, "nets": set(), "instances": {}, "cells": set()}
+                      "ports": {}, "nets": set(), "instances": {}, "cells": set(),
+                      "vectors": {}, "escaped": set(), "assigns": [], "connections": {}}
             modules[name] = module
             continue
         if module is None:
@@ -411,21 +425,28 @@ def read_verilog(path):
             kind = match.group(1)
             width_range = (int(match.group(2)), int(match.group(3))) if match.group(2) else None
             for name in match.group(4).split(","):
+                escaped = name.strip().startswith("\\")
                 name = plain(name)
                 if not name:
                     continue
+                if width_range is not None:
+                    module["vectors"][name] = width_range
+                elif escaped and "[" in name:
+                    module["escaped"].add(name)
                 expanded = bits(name, width_range)
                 if kind in ("input", "output", "inout"):
                     module["ports"][name] = {"direction": kind, "bits": expanded}
                 module["nets"].update(expanded)
             continue
         if body.startswith("assign "):
+            module["assigns"].append(body[len("assign "):])
             continue
         match = instance.match(body)
         if not match or match.group(1).startswith("#") or "#(" in body.split("(")[0]:
             raise ViewError(f"{path}: statement '{body[:60]}' is not understood")
         pins = set(plain(p) for p in re.findall(r"\.(\\\S+\s|[\w$]+)\s*\(", match.group(3)))
         module["instances"][plain(match.group(2))] = (match.group(1), pins)
+        module["connections"][plain(match.group(2))] = match.group(3)
         module["cells"].add(match.group(1))
     if DESIGN not in modules:
         raise ViewError(f"{path} has no module {DESIGN}")
@@ -446,7 +467,9 @@ def read_verilog(path):
     if not directions:
         raise ViewError(f"{path}: module {DESIGN} has no port")
     buses = {name: top["ports"][name]["bits"] for name in top["order"]}
-    return {"directions": directions, "buses": buses, "nets": top["nets"], "instances": top["instances"]}
+    return {"directions": directions, "buses": buses, "nets": top["nets"], "instances": top["instances"],
+            "vectors": top["vectors"], "escaped": top["escaped"], "assigns": top["assigns"],
+            "connections": top["connections"]}
 
 
 # Liberty
@@ -688,6 +711,577 @@ def read_liberty(path):
     return {"attributes": library.attributes, "pins": pins}
 
 
+# Kit Liberty, read for the pin directions, functions and checks of the
+# cells that pic.v instantiates
+
+KIT_LIBERTY = ("sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+KIT_MACRO_CORNER = "slow_1p08V_125C"
+SEQUENTIAL_GROUPS = {"ff", "latch", "ff_bank", "latch_bank", "statetable", "memory"}
+CHECK_PREFIXES = ("setup", "hold", "recovery", "removal", "nochange", "non_seq")
+EDGE_TYPES = {"rising_edge", "falling_edge"}
+THROUGH_TYPES = {"combinational", "combinational_rise", "combinational_fall"}
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*)|([01])|([!'()*&+|^]))")
+CONNECTION = re.compile(r"\.\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+ELEMENT = re.compile(r"\s*(?:(\\\S+)(?:\s|$)|([A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?|(\d+)'[bB]([01]+))\s*")
+
+
+# The kit's SRAM views leave the ';' off some attributes, so this reader
+# takes any group and ends a simple attribute at its value
+def parse_liberty_groups(path):
+    tokens = liberty_tokens(path)
+    count = len(tokens)
+    position = 0
+
+    def arguments():
+        nonlocal position
+        args = []
+        current = None
+        while position < count and tokens[position][0] != ")":
+            token = tokens[position][0]
+            if token == ",":
+                args.append(current or "")
+                current = None
+            else:
+                current = (current or "") + unquote(token)
+            position += 1
+        if position >= count:
+            raise ViewError(f"{path}: '(' is not closed")
+        position += 1
+        if current is not None or args:
+            args.append(current or "")
+        return args
+
+    def body(group):
+        nonlocal position
+        while position < count:
+            name, line = tokens[position]
+            if name == "}":
+                position += 1
+                return
+            if len(name) == 1 and name in "(){}:;,":
+                raise ViewError(f"{path}:{line}: unexpected '{name}'")
+            position += 1
+            separator = tokens[position][0] if position < count else ""
+            if separator == ":":
+                if position + 1 >= count:
+                    raise ViewError(f"{path}:{line}: {name} has no value")
+                group.attributes[name] = unquote(tokens[position + 1][0])
+                position += 2
+                if position < count and tokens[position][0] == ";":
+                    position += 1
+            elif separator == "(":
+                position += 1
+                args = arguments()
+                following = tokens[position][0] if position < count else ""
+                if following == "{":
+                    position += 1
+                    child = Group(name, args, line)
+                    body(child)
+                    group.groups.append(child)
+                else:
+                    if following == ";":
+                        position += 1
+                    group.complex.append((name, args))
+            else:
+                raise ViewError(f"{path}:{line}: '{name}' is followed by '{separator}'")
+        raise ViewError(f"{path}: group {group.name} from line {group.line} is not closed")
+
+    if count < 4 or tokens[0][0] != "library" or tokens[1][0] != "(":
+        raise ViewError(f"{path} does not start with a library group")
+    position = 2
+    library = Group("library", arguments(), tokens[0][1])
+    if position >= count or tokens[position][0] != "{":
+        raise ViewError(f"{path}: the library group has no body")
+    position += 1
+    body(library)
+    return library
+
+
+def liberty_bits(name, where):
+    match = re.fullmatch(r"([A-Za-z_][\w$]*)\[(\d+):(\d+)\]", name)
+    if match:
+        first, last = int(match.group(2)), int(match.group(3))
+        step = 1 if last >= first else -1
+        return [f"{match.group(1)}[{index}]" for index in range(first, last + step, step)]
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return [name]
+    raise ViewError(f"{where}: pin name '{name}' is not understood")
+
+
+# Truth table over the inputs, one bit a row, where input k is bit k of the row number
+def truth_table(expression, inputs, where):
+    rows = 1 << len(inputs)
+    full = (1 << rows) - 1
+    masks = {}
+    for k, name in enumerate(inputs):
+        masks[name] = sum(1 << row for row in range(rows) if row >> k & 1)
+    tokens = []
+    position = 0
+    while position < len(expression):
+        match = FUNCTION_TOKEN.match(expression, position)
+        if not match or match.end() == position:
+            if expression[position:].strip():
+                raise ViewError(f"{where}: function '{expression}' is not understood")
+            break
+        tokens.append(match.group(1) or match.group(2) or match.group(3))
+        position = match.end()
+    index = 0
+
+    def peek():
+        return tokens[index] if index < len(tokens) else None
+
+    def primary():
+        nonlocal index
+        token = peek()
+        index += 1
+        if token == "!":
+            return full ^ primary()
+        if token == "(":
+            value = either()
+            if peek() != ")":
+                raise ViewError(f"{where}: function '{expression}' has an unclosed '('")
+            index += 1
+        elif token in ("0", "1"):
+            value = full if token == "1" else 0
+        elif token in masks:
+            value = masks[token]
+        else:
+            raise ViewError(f"{where}: function '{expression}' names '{token}', which is no input")
+        while peek() == "'":
+            index += 1
+            value = full ^ value
+        return value
+
+    def exclusive():
+        nonlocal index
+        value = primary()
+        while peek() == "^":
+            index += 1
+            value ^= primary()
+        return value
+
+    def both():
+        nonlocal index
+        value = exclusive()
+        while True:
+            token = peek()
+            if token in ("*", "&"):
+                index += 1
+            elif token is None or token in ("+", "|", ")", "^", "'"):
+                return value
+            value &= exclusive()
+
+    def either():
+        nonlocal index
+        value = both()
+        while peek() in ("+", "|"):
+            index += 1
+            value |= both()
+        return value
+
+    table = either()
+    if index != len(tokens):
+        raise ViewError(f"{where}: function '{expression}' has text after its end")
+    return table
+
+
+def read_kit_cells(path, wanted):
+    library = parse_liberty_groups(path)
+    types = {group.args[0]: group for group in library.groups if group.name == "type" and group.args}
+    cells = {}
+    for cell in library.groups:
+        if cell.name != "cell" or not cell.args or cell.args[0] not in wanted:
+            continue
+        name = cell.args[0]
+        where = f"{path} cell {name}"
+        pins = {}
+        buses = {}
+
+        def add(bit, attributes, timings):
+            pin = pins.setdefault(bit, {"direction": None, "function": None, "clock": False, "gate_out": False,
+                                        "checks": set(), "edges": set(), "through": set()})
+            if "direction" in attributes:
+                pin["direction"] = attributes["direction"].lower()
+            if "function" in attributes:
+                pin["function"] = attributes["function"]
+            if attributes.get("clock") == "true":
+                pin["clock"] = True
+            if attributes.get("clock_gate_out_pin") == "true":
+                pin["gate_out"] = True
+            for timing in timings:
+                kind = timing.attributes.get("timing_type", "combinational")
+                related = set(timing.attributes.get("related_pin", "").split())
+                if kind.startswith(CHECK_PREFIXES):
+                    pin["checks"] |= related
+                elif kind in EDGE_TYPES:
+                    pin["edges"] |= related
+                elif kind in THROUGH_TYPES:
+                    pin["through"] |= related
+
+        for group in cell.groups:
+            timings = [timing for timing in group.groups if timing.name == "timing"]
+            if group.name == "pin":
+                for bit in liberty_bits(group.args[0], where):
+                    add(bit, group.attributes, timings)
+            elif group.name == "bus":
+                bus = group.args[0]
+                bus_type = types.get(group.attributes.get("bus_type"))
+                if bus_type is None:
+                    raise ViewError(f"{where}: bus {bus} has no known bus_type")
+                first = int(bus_type.attributes["bit_from"])
+                last = int(bus_type.attributes["bit_to"])
+                step = 1 if last >= first else -1
+                buses[bus] = [f"{bus}[{index}]" for index in range(first, last + step, step)]
+                for bit in buses[bus]:
+                    add(bit, group.attributes, timings)
+                for member in group.groups:
+                    if member.name == "pin":
+                        for bit in liberty_bits(member.args[0], where):
+                            if bit not in buses[bus]:
+                                raise ViewError(f"{where}: pin {bit} is not a bit of bus {bus}")
+                            add(bit, member.attributes, [t for t in member.groups if t.name == "timing"])
+            elif group.name == "bundle":
+                raise ViewError(f"{where}: bundles are not read")
+        undirected = [bit for bit, pin in pins.items() if pin["direction"] not in ("input", "output", "internal")]
+        if undirected:
+            raise ViewError(f"{where}: no input or output direction on {short(undirected)}")
+        sequential = (any(group.name in SEQUENTIAL_GROUPS for group in cell.groups)
+                      or "clock_gating_integrated_cell" in cell.attributes)
+        inputs = sorted(bit for bit, pin in pins.items() if pin["direction"] == "input")
+        outputs = sorted(bit for bit, pin in pins.items() if pin["direction"] == "output")
+        tables = {}
+        if not sequential:
+            if len(inputs) > 12:
+                raise ViewError(f"{where}: {len(inputs)} inputs are too many to tabulate")
+            for output in outputs:
+                if pins[output]["function"] is not None:
+                    tables[output] = truth_table(pins[output]["function"], inputs, where)
+        cells[name] = {"pins": pins, "buses": buses, "sequential": sequential, "inputs": inputs,
+                       "outputs": outputs, "tables": tables,
+                       "clocks": sorted(bit for bit in inputs if pins[bit]["clock"])}
+    return cells
+
+
+def kit_libraries(cell_names):
+    reference = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    standard = os.path.join(reference, *KIT_LIBERTY)
+    if not os.path.isfile(standard):
+        raise ViewError(f"{standard} not found")
+    cells = read_kit_cells(standard, cell_names)
+    for name in sorted(set(cell_names) - set(cells)):
+        macro = os.path.join(reference, "sg13g2_sram", "lib", f"{name}_{KIT_MACRO_CORNER}.lib")
+        if not os.path.isfile(macro):
+            raise ViewError(f"cell {name} of pic.v is neither in {standard} nor a macro with {macro}")
+        cells.update(read_kit_cells(macro, {name}))
+        if name not in cells:
+            raise ViewError(f"{macro} holds no cell {name}")
+    return cells
+
+
+# pic.v with test_mode at 1: constants through the combinational cells,
+# then each port's cone to the clocked pins, and their clocks
+
+def connection_elements(text, vectors, where):
+    text = text.strip()
+    if not text:
+        return []
+    inner = text[1:-1] if text.startswith("{") and text.endswith("}") else text
+    elements = []
+    position = 0
+    while True:
+        match = ELEMENT.match(inner, position)
+        if not match or match.end() == position:
+            raise ViewError(f"{where}: connection '{text[:60]}' is not understood")
+        if match.group(1):
+            elements.append(match.group(1)[1:])
+        elif match.group(2):
+            name = match.group(2)
+            if match.group(4) is not None:
+                first, last = int(match.group(3)), int(match.group(4))
+                step = 1 if last >= first else -1
+                elements.extend(f"{name}[{index}]" for index in range(first, last + step, step))
+            elif match.group(3) is not None:
+                elements.append(f"{name}[{match.group(3)}]")
+            elif name in vectors:
+                first, last = vectors[name]
+                step = 1 if last >= first else -1
+                elements.extend(f"{name}[{index}]" for index in range(first, last + step, step))
+            else:
+                elements.append(name)
+        else:
+            width = int(match.group(5))
+            digits = match.group(6).rjust(width, "0")[-width:]
+            elements.extend(int(digit) for digit in digits)
+        position = match.end()
+        if position >= len(inner):
+            return elements
+        if inner[position] != ",":
+            raise ViewError(f"{where}: connection '{text[:60]}' is not understood")
+        position += 1
+
+
+class TestNetlist:
+    def __init__(self, verilog, cells):
+        self.cells = cells
+        vectors = verilog["vectors"]
+        clashes = {f"{name}[{index}]" for name, (first, last) in vectors.items()
+                   for index in range(min(first, last), max(first, last) + 1)} & verilog["escaped"]
+        if clashes:
+            raise ViewError(f"pic.v: escaped names {short(clashes)} spell bits of vectors, so the nets cannot be told apart")
+
+        # Assigns join nets or tie them
+        parent = {}
+
+        def find(net):
+            root = net
+            while parent.get(root, root) != root:
+                root = parent[root]
+            while parent.get(net, net) != root:
+                parent[net], net = root, parent[net]
+            return root
+        self.find = find
+        tied = {}
+        for statement in verilog["assigns"]:
+            left, equals, right = statement.partition("=")
+            targets = connection_elements(left, vectors, "pic.v assign")
+            sources = connection_elements(right, vectors, "pic.v assign")
+            if not equals or len(targets) != len(sources) or any(isinstance(target, int) for target in targets):
+                raise ViewError(f"pic.v: assign {statement[:60]} is not understood")
+            for target, source in zip(targets, sources):
+                if isinstance(source, int):
+                    tied[target] = source
+                else:
+                    parent[find(target)] = find(source)
+
+        # Connections
+        self.kind = {}
+        self.pins = {}
+        self.drivers = {}
+        self.sinks = {}
+        self.outputs = {}
+        fixed = {}
+        for instance, (cell_name, _) in verilog["instances"].items():
+            cell = cells.get(cell_name)
+            if cell is None:
+                raise ViewError(f"pic.v: cell {cell_name} of {instance} has no kit Liberty")
+            text = verilog["connections"][instance]
+            if not cell["pins"]:
+                continue
+            where = f"pic.v instance {instance}"
+            connected = {}
+            found = list(CONNECTION.finditer(text))
+            if re.sub(r"[\s,]", "", CONNECTION.sub("", text)):
+                raise ViewError(f"{where}: connections '{text[:60]}' are not understood")
+            for match in found:
+                pin = plain(match.group(1))
+                bits_of_pin = cell["buses"].get(pin, [pin] if pin in cell["pins"] else None)
+                if bits_of_pin is None:
+                    raise ViewError(f"{where}: {cell_name} has no pin {pin}")
+                elements = connection_elements(match.group(2), vectors, f"{where} pin {pin}")
+                if not elements:
+                    continue
+                if len(elements) != len(bits_of_pin):
+                    raise ViewError(f"{where}: pin {pin} has {len(bits_of_pin)} bits and {len(elements)} connections")
+                for bit, element in zip(bits_of_pin, elements):
+                    direction = cell["pins"][bit]["direction"]
+                    if isinstance(element, int):
+                        if direction == "input":
+                            fixed[(instance, bit)] = element
+                        continue
+                    net = find(element)
+                    connected[bit] = net
+                    if direction == "output":
+                        if net in self.drivers:
+                            raise ViewError(f"pic.v: net {net} has the drivers {self.drivers[net]} and {instance}/{bit}")
+                        self.drivers[net] = (instance, bit)
+                    elif direction == "input":
+                        self.sinks.setdefault(net, []).append((instance, bit))
+            self.kind[instance] = cell_name
+            self.pins[instance] = connected
+        for port, direction in verilog["directions"].items():
+            net = find(port)
+            if direction == "input":
+                if net in self.drivers:
+                    raise ViewError(f"pic.v: input port {port} drives net {net}, which {self.drivers[net]} drives too")
+                self.drivers[net] = ("", port)
+            elif direction == "output":
+                self.outputs.setdefault(net, []).append(port)
+            else:
+                raise ViewError(f"pic.v: port {port} is {direction}, which the trace does not read")
+
+        # Constants from test_mode, the tie cells and assigns
+        self.constant = {find(net): value for net, value in tied.items()}
+        for port, value in TEST_CASE.items():
+            self.constant[find(port)] = int(value)
+        self.fixed = fixed
+        self.cache = {}
+        queue = [instance for instance, cell_name in self.kind.items() if not cells[cell_name]["sequential"]]
+        while queue:
+            instance = queue.pop()
+            for output, value in self.evaluate(instance)[0].items():
+                net = self.pins[instance].get(output)
+                if value is None or net is None or net in self.constant:
+                    continue
+                self.constant[net] = value
+                queue.extend(sink for sink, _ in self.sinks.get(net, [])
+                             if not cells[self.kind[sink]]["sequential"])
+        self.roots = {}
+
+    def value(self, instance, pin):
+        if (instance, pin) in self.fixed:
+            return self.fixed[(instance, pin)]
+        net = self.pins[instance].get(pin)
+        return self.constant.get(net) if net is not None else None
+
+    # Output constants and the inputs that each output still depends on
+    def evaluate(self, instance):
+        cell = self.cells[self.kind[instance]]
+        pattern = tuple(self.value(instance, pin) for pin in cell["inputs"])
+        key = (self.kind[instance], pattern)
+        if key not in self.cache:
+            rows = 1 << len(cell["inputs"])
+            full = (1 << rows) - 1
+            care = full
+            for k, given in enumerate(pattern):
+                if given is not None:
+                    mask = sum(1 << row for row in range(rows) if row >> k & 1)
+                    care &= mask if given else full ^ mask
+            values = {}
+            sensitive = {}
+            for output in cell["outputs"]:
+                table = cell["tables"].get(output)
+                if table is None:
+                    values[output] = None
+                    sensitive[output] = None
+                    continue
+                if table & care == care:
+                    values[output] = 1
+                elif table & care == 0:
+                    values[output] = 0
+                else:
+                    values[output] = None
+                depends = set()
+                for k, pin in enumerate(cell["inputs"]):
+                    if pattern[k] is not None:
+                        continue
+                    shift = 1 << k
+                    mask = sum(1 << row for row in range(rows) if row >> k & 1)
+                    flipped = ((table & mask) >> shift) | ((table & (full ^ mask)) << shift)
+                    if (table ^ flipped) & care:
+                        depends.add(pin)
+                sensitive[output] = depends
+            self.cache[key] = (values, sensitive)
+        return self.cache[key]
+
+    # Clock ports (or other sources) that reach a net through buffers,
+    # inverters, other combinational cells and clock gates
+    def clock_roots(self, net, depth=0):
+        if net in self.roots:
+            if self.roots[net] is None:
+                return {f"a combinational loop at {net}"}
+            return self.roots[net]
+        if net in self.constant:
+            return set()
+        if depth > 500:
+            return {f"a clock path deeper than 500 cells at {net}"}
+        self.roots[net] = None
+        driver = self.drivers.get(net)
+        if driver is None:
+            found = {f"undriven net {net}"}
+        elif driver[0] == "":
+            found = {driver[1]}
+        else:
+            instance, pin = driver
+            cell = self.cells[self.kind[instance]]
+            if not cell["sequential"]:
+                depends = self.evaluate(instance)[1][pin]
+                if depends is None:
+                    found = {f"{instance}/{pin}, whose function is not given"}
+                else:
+                    found = set()
+                    for source in depends:
+                        if source in self.pins[instance]:
+                            found |= self.clock_roots(self.pins[instance][source], depth + 1)
+            elif cell["pins"][pin]["gate_out"] or cell["pins"][pin]["through"] & set(cell["clocks"]):
+                found = set()
+                for source in cell["clocks"]:
+                    if source in self.pins[instance]:
+                        found |= self.clock_roots(self.pins[instance][source], depth + 1)
+            else:
+                found = {f"{instance}/{pin}"}
+        self.roots[net] = found
+        return found
+
+    def cell_clocks(self, instance, pins):
+        found = set()
+        for pin in pins:
+            if pin in self.pins[instance] and self.value(instance, pin) is None:
+                found |= self.clock_roots(self.pins[instance][pin])
+        return found
+
+    # An input's cone forward to the data side of clocked cells, an output's
+    # back to the outputs of clocked cells
+    def trace(self, port, direction):
+        clocks = {}
+        problems = []
+        start = self.find(port)
+        if start in self.constant:
+            problems.append(f"{port} is constant with test_mode at 1")
+        seen = {start}
+        queue = [start]
+        while queue:
+            net = queue.pop()
+            if net in self.constant:
+                continue
+            if direction == "output":
+                instance, pin = self.drivers.get(net, (None, None))
+                if instance is None:
+                    problems.append(f"{port} reaches the undriven net {net}")
+                    continue
+                if instance == "":
+                    problems.append(f"{port} is driven through logic alone from input {pin}")
+                    continue
+                cell = self.cells[self.kind[instance]]
+                if not cell["sequential"]:
+                    depends = self.evaluate(instance)[1][pin]
+                    if depends is None:
+                        problems.append(f"{port} reaches {instance}/{pin}, whose function is not given")
+                        continue
+                    for source in depends:
+                        source_net = self.pins[instance].get(source)
+                        if source_net is not None and source_net not in seen:
+                            seen.add(source_net)
+                            queue.append(source_net)
+                    continue
+                edges = cell["pins"][pin]["edges"] & set(cell["clocks"])
+                if not edges:
+                    problems.append(f"{port} is driven by {instance}/{pin}, which has no clock-to-output arc")
+                for clock in self.cell_clocks(instance, edges):
+                    clocks.setdefault(clock, []).append(f"{instance}/{pin}")
+                continue
+            for output in self.outputs.get(net, []):
+                problems.append(f"{port} reaches output {output} through logic alone")
+            for instance, pin in self.sinks.get(net, []):
+                cell = self.cells[self.kind[instance]]
+                if not cell["sequential"]:
+                    for output, depends in self.evaluate(instance)[1].items():
+                        if depends is None:
+                            problems.append(f"{port} reaches {instance}/{output}, whose function is not given")
+                            continue
+                        output_net = self.pins[instance].get(output)
+                        if pin in depends and output_net is not None and output_net not in seen:
+                            seen.add(output_net)
+                            queue.append(output_net)
+                    continue
+                if pin in cell["clocks"]:
+                    problems.append(f"{port} reaches the clock pin {instance}/{pin}")
+                    continue
+                related = cell["pins"][pin]["checks"] & set(cell["clocks"]) or set(cell["clocks"])
+                for clock in self.cell_clocks(instance, related):
+                    clocks.setdefault(clock, []).append(f"{instance}/{pin}")
+        return {"clocks": clocks, "problems": problems}
+
+
 # SDC, read as the Tcl subset that write_sdc gives
 
 SDC_COMMANDS = {
@@ -883,7 +1477,7 @@ def read_sdc(path, verilog, mode):
     buses = verilog["buses"]
     all_names = set(directions) | set(buses)
     result = {"path": path, "mode": mode, "problems": [], "clocks": {}, "uncertainty": {}, "delays": [],
-              "loads": {}, "case": {}, "ports": set(), "pins": set(), "references": set(),
+              "loads": {}, "case": {}, "logic": {}, "ports": set(), "pins": set(), "references": set(),
               "derate": {"early": 1.0, "late": 1.0}}
     problems = result["problems"]
 
@@ -1026,6 +1620,11 @@ def read_sdc(path, verilog, mode):
             _, _, ports = objects(positionals[1], line)
             for port in ports:
                 result["case"][port] = positionals[0].text
+        elif name in ("set_logic_zero", "set_logic_one", "set_logic_dc"):
+            for word in positionals:
+                _, _, ports = objects(word, line)
+                for port in ports:
+                    result["logic"][port] = name[len("set_logic_"):]
     if not commands:
         problems.append("holds no command")
     result["problems"] = list(dict.fromkeys(problems))
@@ -1191,6 +1790,13 @@ class Views:
 
     def spef(self, corner):
         return self.get(f"spef_{corner}", lambda: read_spef(self.paths[f"spef_{corner}"]))
+
+    def test_netlist(self):
+        def build():
+            verilog = self.verilog()
+            cells = kit_libraries({cell for cell, _ in verilog["instances"].values()})
+            return TestNetlist(verilog, cells)
+        return self.get("test_netlist", build)
 
     def signal_pins(self, source):
         if source == "lef":
@@ -1464,6 +2070,289 @@ def item_liberty_corner(views):
     ratio, name, kind, table_name, slow_value, fast_value = smallest
     return True, (f"1.08 V, 125 C and 1.32 V, -40 C; all {compared} delay arcs slower in the slow view at their table middle "
                   f"(closest: {name} {kind} {table_name} {slow_value:.3f} against {fast_value:.3f} ns)")
+
+
+# Test views
+
+def port_group(port):
+    base = port.split("[")[0]
+    if base in ("scan_in", "scan_out"):
+        return port if port == f"{base}[7]" else f"{base}[6:0]"
+    if port in ("rst_n", "cfg_rst_n"):
+        return "rst_n, cfg_rst_n"
+    links = {"smp": "sample link smp_*", "est": "estimate link est_*", "acc": "result link acc_*",
+             "reg": "register port reg_*"}
+    return links.get(port.split("_")[0], port)
+
+
+GROUP_ORDER = ["clk", "cfg_clk", "scan_in[6:0]", "scan_in[7]", "scan_out[6:0]", "scan_out[7]", "scan_en",
+               "rst_n, cfg_rst_n", "sample link smp_*", "estimate link est_*", "result link acc_*",
+               "register port reg_*", "test_mode"]
+
+
+def clock_order(clock):
+    return (CLOCKS.index(clock) if clock in CLOCKS else len(CLOCKS), clock)
+
+
+def grouped(groups):
+    return sorted(groups, key=lambda group: (GROUP_ORDER.index(group) if group in GROUP_ORDER else len(GROUP_ORDER), group))
+
+
+# Early views: each view's copy for min analysis, whose clock-to-output
+# tables alone are moved earlier, by one amount a table
+EARLY_VIEWS = ("slow", "fast", "test_slow", "test_fast")
+EARLY_ROUNDING = 2e-5
+
+
+def item_early_views(views):
+    problems = []
+    moves = []
+    for view in EARLY_VIEWS:
+        late = views.liberty(view)
+        early = views.liberty(f"{view}_min")
+        name = f"pic_{view}_min.lib"
+        if set(late["pins"]) != set(early["pins"]):
+            problems.append(f"{name} has other pins than pic_{view}.lib")
+            continue
+        for pin, late_pin in sorted(late["pins"].items()):
+            early_pin = early["pins"][pin]
+            late_timings = [(" ".join(t["related"]), t["type"], t["condition"]) for t in late_pin["timings"]]
+            early_timings = [(" ".join(t["related"]), t["type"], t["condition"]) for t in early_pin["timings"]]
+            if late_pin["direction"] != early_pin["direction"] or late_timings != early_timings:
+                problems.append(f"{name} {pin}: other direction or timing groups than pic_{view}.lib")
+                continue
+            for late_timing, early_timing in zip(late_pin["timings"], early_pin["timings"]):
+                if set(late_timing["tables"]) != set(early_timing["tables"]):
+                    problems.append(f"{name} {pin} {late_timing['type']}: other tables")
+                    continue
+                for table_name, late_table in late_timing["tables"].items():
+                    early_table = early_timing["tables"][table_name]
+                    if late_table.variables != early_table.variables or late_table.index != early_table.index:
+                        problems.append(f"{name} {pin} {late_timing['type']} {table_name}: other index")
+                        continue
+                    differences = [a - b for late_row, early_row in zip(late_table.values, early_table.values)
+                                   for a, b in zip(late_row, early_row)]
+                    moved = late_timing["type"] == "rising_edge" and table_name in DELAY_TABLES
+                    if not moved:
+                        if any(abs(value) > EARLY_ROUNDING for value in differences):
+                            problems.append(f"{name} {pin} {late_timing['type']} {table_name} differs from pic_{view}.lib")
+                        continue
+                    if max(differences) - min(differences) > 2 * EARLY_ROUNDING or min(differences) < -EARLY_ROUNDING:
+                        problems.append(f"{name} {pin} {table_name}: moved by {min(differences):.5f} to {max(differences):.5f} ns, "
+                                        "not by one amount earlier")
+                        continue
+                    moves.append((sum(differences) / len(differences), view, pin, table_name))
+    if problems:
+        return False, "; ".join(problems[:6]) + (f" ({len(problems)} problems)" if len(problems) > 6 else "")
+    if not moves:
+        return False, "no clock-to-output table in the early views"
+    largest = max(moves)
+    return True, (f"four early views with the pins, arcs and constraints of their views, {len(moves)} clock-to-output tables "
+                  f"each moved earlier by one amount, up to {largest[0]:.4f} ns ({largest[2]} {largest[3]}, pic_{largest[1]}_min.lib)")
+
+
+def item_test_arcs(views):
+    ports = views.verilog()["directions"]
+    problems = []
+    rows = {}
+    arcs = {port: 0 for port in ports}
+    for corner in CORNERS:
+        name = FILES[f"lib_test_{corner}"]
+        pins = views.liberty(f"test_{corner}")["pins"]
+        problems += compare_sets("pic.v", set(ports), [(name, set(pins))])
+        turned = [port for port in ports if port in pins and pins[port]["direction"] != ports[port]]
+        if turned:
+            problems.append(f"{name} differs from pic.v in direction at {short(turned, 4)}")
+        clocks = sorted(pin for pin, data in pins.items() if data["clock"])
+        if clocks != sorted(CLOCKS):
+            problems.append(f"{name} marks {short(clocks) or 'no pin'} as clocks")
+        bare = []
+        for port, pin in sorted(pins.items()):
+            types = {timing["type"] for timing in pin["timings"]}
+            arcs[port] = arcs.get(port, 0) + len(pin["timings"])
+            row = rows.setdefault(port_group(port), {"ports": set(), "arcs": {}})
+            row["ports"].add(port)
+            for timing in pin["timings"]:
+                key = (" ".join(timing["related"]) or "none", corner)
+                row["arcs"][key] = row["arcs"].get(key, 0) + 1
+            if pin["clock"]:
+                if not {"min_clock_tree_path", "max_clock_tree_path"} <= types or not types <= CLOCK_TYPES:
+                    problems.append(f"{name} clock {port} has the arcs {short(types) or 'none'}")
+                continue
+            if port in TEST_CASE:
+                if types:
+                    problems.append(f"{name} {port} is held by case analysis in test mode and still has {short(types)}")
+                continue
+            expected = INPUT_TYPES if pin["direction"] == "input" else OUTPUT_TYPES
+            if not types:
+                bare.append(port)
+            elif types != expected:
+                problems.append(f"{name} {port} has {short(types)}, expected {short(expected)}")
+        if bare:
+            problems.append(f"{name} has no timing arc on {short(bare)}")
+
+    # Every signal port but the held one has an arc in some view
+    for corner in CORNERS:
+        for port, pin in views.liberty(corner)["pins"].items():
+            arcs[port] = arcs.get(port, 0) + len(pin["timings"])
+    untimed = [port for port in ports if port not in TEST_CASE and not arcs.get(port)]
+    if untimed:
+        problems.append(f"no view has an arc on {short(untimed)}")
+
+    # Timing groups by port group and related clock, slow/fast
+    related = sorted({key[0] for row in rows.values() for key in row["arcs"]}, key=clock_order)
+    print(f"{CHECK}:   {'test views, slow/fast':22s} {'ports':>5s}" + "".join(f" {clock:>11s}" for clock in related))
+    totals = {}
+    for group in grouped(rows):
+        row = rows[group]
+        cells = []
+        for clock in related:
+            pair = [row["arcs"].get((clock, corner), 0) for corner in CORNERS]
+            for corner, count in zip(CORNERS, pair):
+                totals[(clock, corner)] = totals.get((clock, corner), 0) + count
+            cells.append("/".join(str(count) for count in pair))
+        print(f"{CHECK}:   {group:22s} {len(row['ports']):5d}" + "".join(f" {cell:>11s}" for cell in cells))
+    print(f"{CHECK}:   {'all':22s} {sum(len(row['ports']) for row in rows.values()):5d}"
+          + "".join(f" {'/'.join(str(totals[(clock, corner)]) for corner in CORNERS):>11s}" for clock in related))
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    held = short(sorted(TEST_CASE))
+    return True, (f"both test views: every data input has setup and hold arcs, every output clock-to-output arcs, both "
+                  f"clocks their insertion delay, {held} none; every port but {held} has arcs in at least one of the four views")
+
+
+def item_test_clocks(views):
+    netlist = views.test_netlist()
+    ports = views.verilog()["directions"]
+    libraries = {corner: views.liberty(f"test_{corner}")["pins"] for corner in CORNERS}
+    problems = []
+    rows = {}
+    details = []
+    for port, direction in sorted(ports.items()):
+        if port in CLOCKS or port in TEST_CASE:
+            continue
+        traced = netlist.trace(port, direction)
+        problems += traced["problems"]
+        expected = set(traced["clocks"])
+        if not expected:
+            problems.append(f"{port} reaches no clocked cell with test_mode at 1")
+        others = expected - set(CLOCKS)
+        if others:
+            problems.append(f"{port} reaches cells clocked from {short(others, 3)}, not from a clock port")
+        agreed = True
+        for corner, pins in libraries.items():
+            related = {clock for timing in pins.get(port, {"timings": []})["timings"] for clock in timing["related"]}
+            if related != expected:
+                agreed = False
+                problems.append(f"{FILES[f'lib_test_{corner}']} {port} is related to {short(related) or 'no clock'}, "
+                                f"and the netlist connects it to {short(expected) or 'no clock'}")
+        row = rows.setdefault(port_group(port), {"ports": 0, "sets": {}, "agreed": 0})
+        row["ports"] += 1
+        label = "+".join(sorted(expected, key=clock_order)) or "none"
+        row["sets"][label] = row["sets"].get(label, 0) + 1
+        row["agreed"] += agreed
+        if len(expected) > 1:
+            reached = ", ".join(f"{clock} at {len(pins)} pin{'s' if len(pins) > 1 else ''} (first {sorted(pins)[0]})"
+                                for clock, pins in sorted(traced["clocks"].items(), key=lambda item: clock_order(item[0])))
+            details.append(f"{port}: {reached}")
+
+    print(f"{CHECK}:   {'netlist, test_mode 1':22s} {'ports':>5s}  {'clocks (ports)':32s} both test views agree")
+    for group in grouped(rows):
+        row = rows[group]
+        sets = ", ".join(f"{label} ({count})" for label, count in sorted(row["sets"].items()))
+        print(f"{CHECK}:   {group:22s} {row['ports']:5d}  {sets:32s} {row['agreed']} of {row['ports']}")
+    for line in details:
+        print(f"{CHECK}:   {line}")
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    count = sum(row["ports"] for row in rows.values())
+    return True, (f"{count} ports, each related in both test views to exactly the clocks that pic.v connects it to with "
+                  f"{' and '.join(f'{port} at {value}' for port, value in TEST_CASE.items())} "
+                  f"({len(netlist.constant)} nets constant, {len(netlist.kind)} cells read)")
+
+
+def item_sdc_test(views):
+    sdc = views.sdc("test")
+    ports = views.verilog()["directions"]
+    instances = views.verilog()["instances"]
+    problems = list(sdc["problems"])
+
+    # Clocks of the test mode
+    if set(sdc["clocks"]) != set(CLOCKS):
+        problems.append(f"clocks {short(sdc['clocks'])}, expected {short(CLOCKS)}")
+    for clock in CLOCKS:
+        data = sdc["clocks"].get(clock)
+        if data is None:
+            continue
+        if abs(data["period"] - TEST_PERIOD) > 5e-5:
+            problems.append(f"{clock} period {data['period']:g} ns, the test mode's is {TEST_PERIOD:g} ns")
+        if data["ports"] != {clock}:
+            problems.append(f"{clock} is defined on {short(data['ports']) or 'no port'}")
+        setup = sdc["uncertainty"].get(clock, {}).get("setup")
+        hold = sdc["uncertainty"].get(clock, {}).get("hold")
+        if setup is None or abs(setup - SETUP_UNCERTAINTY * TEST_PERIOD) > 5e-5:
+            problems.append(f"{clock} setup uncertainty {setup}, not {SETUP_UNCERTAINTY:.0%} of {TEST_PERIOD:g} ns")
+        if hold is None or abs(hold - HOLD_UNCERTAINTY) > 5e-5:
+            problems.append(f"{clock} hold uncertainty {hold}, not {HOLD_UNCERTAINTY} ns")
+
+    # Names
+    for pin in sorted(sdc["pins"]):
+        instance, _, pin_name = pin.rpartition("/")
+        if instance not in instances or pin_name not in instances[instance][1]:
+            problems.append(f"pin {pin} is not in pic.v")
+
+    # Held and free pins
+    for port, value in TEST_CASE.items():
+        if sdc["case"].get(port) != value:
+            problems.append(f"{port} is held at {sdc['case'].get(port)}, the test mode holds it at {value}")
+    for port in sorted(set(sdc["case"]) - set(TEST_CASE)):
+        problems.append(f"{port} is held at {sdc['case'][port]} by set_case_analysis, and only "
+                        f"{short(TEST_CASE)} is held in the test mode")
+    for port in sorted(sdc["logic"]):
+        problems.append(f"{port} is held by set_logic_{sdc['logic'][port]}")
+
+    # Port budgets
+    clock_ports = {port for data in sdc["clocks"].values() for port in data["ports"]}
+    kinds = {port: "input" if direction == "input" else "output" for port, direction in ports.items()}
+    for limit, value in TEST_BUDGETS.items():
+        covered = {delay["port"] for delay in sdc["delays"] if limit in delay["limits"] and delay["kind"] == kinds.get(delay["port"])}
+        uncovered = set(ports) - clock_ports - covered
+        if uncovered:
+            problems.append(f"no -{limit} delay of the port's direction on {short(uncovered)}")
+        off = sorted({delay["port"] for delay in sdc["delays"] if limit in delay["limits"] and abs(delay["value"] - value) > 5e-5})
+        if off:
+            problems.append(f"-{limit} delays other than {value:g} ns on {short(off)}")
+    try:
+        func_clocks = sdc_port_clocks(views.sdc("func"))
+    except ViewError as error:
+        problems.append(f"port clocks not compared with the func SDC: {error}")
+        func_clocks = None
+    by_limit = {}
+    for delay in sdc["delays"]:
+        for limit in delay["limits"]:
+            by_limit.setdefault((delay["port"], limit), set()).add(delay["clock"])
+    both = []
+    for port in sorted(set(ports) - clock_ports):
+        for limit in TEST_BUDGETS:
+            clocks = by_limit.get((port, limit), set())
+            if not clocks:
+                continue
+            if port in BOTH_CLOCK_PORTS:
+                if clocks != set(CLOCKS):
+                    problems.append(f"{port} has -{limit} delays on {short(clocks)}, and the test mode puts it on both clocks")
+                elif limit == "max":
+                    both.append(port)
+            elif len(clocks) != 1:
+                problems.append(f"{port} has -{limit} delays on {short(clocks)}, not on one clock")
+            elif func_clocks is not None and clocks != func_clocks.get(port):
+                problems.append(f"{port} is on {short(clocks)} and on {short(func_clocks.get(port, set())) or 'no clock'} "
+                                f"in the func SDC")
+    if problems:
+        return False, "; ".join(problems[:8]) + (f" ({len(problems)} problems)" if len(problems) > 8 else "")
+    return True, (f"self-contained, clk and cfg_clk {TEST_PERIOD:g} ns, {len(sdc['ports'])} ports and {len(sdc['pins'])} "
+                  f"reference pins all in pic.v, {short(TEST_CASE)} at {'/'.join(TEST_CASE.values())} and nothing else held, "
+                  f"-max {TEST_BUDGETS['max']:g} and -min {TEST_BUDGETS['min']:g} ns on every port, {short(both)} on both "
+                  f"clocks, every other port on its func clock")
 
 
 # Clock periods by mode, from the limits that the sign-off configuration includes
@@ -1946,10 +2835,14 @@ ITEMS = [
     ("liberty-arcs", item_liberty_arcs),
     ("liberty-clocks", item_liberty_clocks),
     ("liberty-corner", item_liberty_corner),
+    ("test-arcs", item_test_arcs),
+    ("test-clocks", item_test_clocks),
+    ("early-views", item_early_views),
     ("port-budgets", item_port_budgets),
     ("gds", item_gds),
     ("sdc-func", lambda views: item_sdc(views, "func")),
     ("sdc-shift", lambda views: item_sdc(views, "shift")),
+    ("sdc-test", item_sdc_test),
     ("spef-names", item_spef_names),
     ("spef-corner", item_spef_corner),
 ]
