@@ -14,9 +14,11 @@ PIC_CHECKS_DIR ?= $(CURDIR)/$(BUILD)/checks
 PIC_SCAN_CHAINS ?= $(CURDIR)/$(LAYOUT_DIR)/scan_chains.txt
 export PIC_CHECKS_DIR PIC_SCAN_CHAINS
 
-.PHONY: checks check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults
+.PHONY: checks check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults \
+        check-views-layout check-views-layout-faults
 
-checks: check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults
+checks: check-reset-x check-latency check-scan check-loops check-tm2 check-clock-tree check-views check-views-faults \
+        check-views-layout check-views-layout-faults
 
 check-reset-x: $(CHECK_NETLIST)
 	$(CHECK_PYTHON) checks/reset_x $(CHECK_NETLIST)
@@ -59,6 +61,24 @@ check-views: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 check-views-faults: check-clock-tree $(if $(ABSTRACT_OF),kept-views)
 	PYTHONDONTWRITEBYTECODE=1 PIC_VIEWS_OPTIONS="--dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) $(CHECK_VIEWS_OPTIONS)" \
 	    $(CHECK_PYTHON) checks/test_views.py
+
+# Each Liberty view timed in a chip-level wrapper against the flat block, with
+# sign-off's port figures beside the flat run's, and then two views with one
+# arc moved by 50 ps, which must fail at that arc alone
+CHECK_STA ?= sta -no_init -no_splash -exit
+CHECK_SIGNOFF ?= build/signoff/$(CHECK_CONFIG)
+VIEWS_LAYOUT_OPTIONS = --dir $(CHECK_VIEWS_DIR) --config $(CHECK_CONFIG) --clock-tree $(PIC_CHECKS_DIR)/clock_tree \
+                       --work $(PIC_CHECKS_DIR)/views_layout --sta "$(CHECK_STA)"
+VIEWS_LAYOUT_FAULTS := scan_en,cfg_clk,hold_rising,0.05,test,slow smp_data[0],clk,setup_rising,0.05,func,slow
+
+check-views-layout: check-clock-tree
+	$(CHECK_PYTHON) checks/views_layout.py $(VIEWS_LAYOUT_OPTIONS) --signoff $(CHECK_SIGNOFF) \
+	    --report $(PIC_CHECKS_DIR)/views_layout.tsv
+
+check-views-layout-faults: check-views-layout
+	for damage in $(VIEWS_LAYOUT_FAULTS); do \
+	    $(CHECK_PYTHON) checks/views_layout.py $(VIEWS_LAYOUT_OPTIONS) --damage "$$damage" --expect-fail || exit 1; \
+	done
 
 # Register-port reads of both code memories while the lanes fetch, on the
 # configuration's RTL, and the same bench on a copy whose register port
