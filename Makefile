@@ -327,7 +327,8 @@ $(LAYOUT_DIR)/pic.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # DEF, then each corner's functional and test Liberty and each mode's
 # constraints in a session of their own
 HANDOFF_VIEWS := pic.gds pic.lef pic.def pic.v pic.pins pic_slow.lib pic_fast.lib pic_slow.spef pic_fast.spef \
-                 pic_test_slow.lib pic_test_fast.lib pic_func.sdc pic_shift.sdc pic_test.sdc
+                 pic_test_slow.lib pic_test_fast.lib pic_slow_min.lib pic_fast_min.lib pic_test_slow_min.lib pic_test_fast_min.lib \
+                 pic_func.sdc pic_shift.sdc pic_test.sdc
 handoff views: $(HANDOFF_DIR)/pic.lef
 
 $(STAMPS)/handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/pic.gds $(SDC_FILES) flow/settings.tcl flow/views.tcl flow/parasitics.tcl \
