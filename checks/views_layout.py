@@ -26,9 +26,6 @@ DERATE = 0.05
 # Largest difference between the flat and the view timing of one port, clock
 # and check; doc/plan.rst derives it
 TOLERANCE = 0.010
-# The flat pass with sign-off's drivers, derates and reference pins against
-# sign-off's own port figure
-REPRODUCTION = 0.030
 GROUPS = (("scan_in[6:0]", r"scan_in\[[0-6]\]"), ("scan_in[7]", r"scan_in\[7\]"), ("scan_out[6:0]", r"scan_out\[[0-6]\]"),
           ("scan_out[7]", r"scan_out\[7\]"), ("scan_en", r"scan_en"), ("resets", r"(cfg_)?rst_n"),
           ("samples", r"smp_\w+(\[\d+\])?"), ("estimates", r"est_\w+(\[\d+\])?"), ("results", r"acc_\w+(\[\d+\])?"),
@@ -494,11 +491,11 @@ def check(options):
                 if as_signoff is None:
                     problems.append(f"func {corner} {port} {check}: not timed in the pass as sign-off times")
                     continue
-                within = abs(as_signoff - figure) <= REPRODUCTION
+                within = abs(as_signoff - figure) <= share
                 reproduction.append((corner, port, clock, check, flat[key][0], driver, share, as_signoff, figure, within))
                 if not within:
                     problems.append(f"func {corner} {port} {check}: the flat pass as sign-off times gives {as_signoff:+.4f}, "
-                                    f"sign-off {figure:+.4f} ns")
+                                    f"sign-off {figure:+.4f} ns, further apart than the derates' share {share:.4f} ns")
         if not reproduction:
             problems.append("no port figure of sign-off's found in the flat run")
 
@@ -533,7 +530,8 @@ def check(options):
         least = min(reproduction, key=lambda entry: entry[8])
         print(f"{CHECK}:   sign-off's least port figure {least[8]:+.4f} ns ({least[1]} {least[3]}, {least[0]}): flat {least[4]:+.4f}, "
               f"derates' share {least[6]:.4f}, as sign-off times {least[7]:+.4f}; "
-              f"{sum(1 for entry in reproduction if entry[9])} of {len(reproduction)} port figures within {REPRODUCTION * 1000:.0f} ps")
+              f"{sum(1 for entry in reproduction if entry[9])} of {len(reproduction)} port figures within the derates' share, "
+              f"the closest to it {max(abs(entry[7] - entry[8]) / entry[6] for entry in reproduction):.0%} of it")
     for problem in problems[:12]:
         print(f"{CHECK}:   {problem}")
     if len(problems) > 12:
