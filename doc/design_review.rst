@@ -36,7 +36,10 @@ before design work, and row C6 is our own check of picc's floorplan and clock
 tree before its layout was signed off. Row W1 comes from a review of the
 plan's section on the landscape derivative picw, before its floorplan was
 drawn, by a reviewer who had the requirements, the whole plan and the kit's
-abstracts, and row W2 is our own check of picw's floorplan. Every
+abstracts, and row W2 is our own check of picw's floorplan. Rows V1 to V5
+come from a review of the plan's section on views for test, held to the
+layout, before the work, by a reviewer who had the requirements, the plan and
+the hand-off views of release 1.6. Every
 fix is in PIC specification and plan, PIC ports and registers, the
 integration notes, the ECO's patches, pic140's variant files and settings, or
 picb's flow settings.
@@ -562,3 +565,77 @@ runs/).
      - The floorplan check and its failing run on a swapped pin and a moved
        macro edge, the band densities and the spare check's distances
        (run 31).
+   * - V1
+     - Capture timed twice, the second time weaker: an own flat test-mode
+       run reporting the block's setup, hold, recovery and removal as
+       capture's would time sign-off's shift-mode paths again without the 5%
+       derates, so a memory input missing hold by 0.1 ns under the derates
+       would read +0.1 to +0.25 ns and pass.
+     - high
+     - No own internal timing. The plan says that shift mode covers
+       capture's register checks and why: sg13g2_sdfrbpq_1's D, SCD and
+       RESET_B checks carry no condition on SCE, and shift.sdc holds
+       test_mode at 1 with 10 ns reset budgets. The capture line left
+       doc/weaknesses.rst only after the shift reports showed it.
+     - Sign-off's shift-mode path tables of run 34 at the slow and fast
+       corners: setup and hold at u_sample_in/data_q[0] D from smp_data[0],
+       recovery at a RESET_B fed by rst_n and removal at the reset
+       synchronizers (doc/plan.rst, Capture).
+   * - V2
+     - Input slew differs between the two timings: the views' checks are
+       scalars from an ideal port, while a wrapper register driving the port
+       gives a 0.04 to 0.17 ns transition, so the flat run shows 20 to 50 ps
+       less setup, a tolerance that passes right views is about 50 ps and a
+       50 ps fault passes.
+     - high
+     - The wrapper drives the block's inputs straight, with no driver and no
+       transition, and the outputs carry the mode's loads. The tolerance is
+       10 ps, derived in doc/plan.rst; a real driver's cost is timed flat and
+       given per port group in the integration notes.
+     - check-views-layout on all eight configurations in run 34 (largest
+       difference 6.5 ps, pic's scan_out[6]); its fault runs with
+       scan_en's cfg_clk hold and smp_data[0]'s setup moved by 50 ps fail at
+       those arcs alone.
+   * - V3
+     - Budgets cannot be written the same way for both timings: the hand-off
+       SDC's -reference_pin names a register clock pin inside the block,
+       which the Liberty cell lacks, and clocking the wrapper from the ports
+       without a shift makes both timings agree on figures that are no
+       budget margin.
+     - medium
+     - One wrapper SDC, read unchanged by both timings, gives the budgets as
+       plain delays against the clock ports, shifted by the mean register
+       arrival of each clock and corner from the clock-tree check.
+     - check-views-layout's third flat pass, timed as sign-off times, gives
+       every sign-off port figure of the func mode within the derates' share
+       of its path (run 34); pic's least, scan_out[5] setup, is +2.511 ns at
+       sign-off and +2.699 ns in the wrapper, share 0.267 ns. The view run
+       reads the wrapper SDC with no unresolved pin.
+   * - V4
+     - Arcs that the writer does not make: it folds every check from one
+       input to one clock edge into one setup and one hold arc, so no view
+       holds recovery or removal, and with test_mode at 1 each reset reaches
+       a synchronizer of the other domain, so a one-clock-per-pin check fails
+       every right test view.
+     - medium
+     - The plan's table gives what the writer produces (the resets' setup
+       and hold to both clocks). check-views takes each test-view port's
+       clocks from a trace of pic.v with test_mode at 1.
+     - check-views on all eight configurations' four views in run 34;
+       rst_n related to clk and cfg_clk in pic_test_slow.lib; the
+       wrong-clock fault and the new faults (scan_en's cfg_clk arcs removed,
+       a synchronizer input moved) fail.
+   * - V5
+     - scan_en's cfg_clk checks are cut: with scan_en's delays on clk only,
+       and hold cut between the clocks, scan_en's hold to chain 7's flops is
+       timed nowhere, and a comparison of each port's worst slack hides a
+       wrong cfg_clk arc.
+     - medium
+     - pic_test.sdc gives scan_en's and the resets' delays on both clocks;
+       the comparison runs per port, per clock, setup and hold apart; the
+       integration notes give the capture protocol (one clock domain per
+       capture pulse).
+     - check-views-layout's fault run with scan_en's cfg_clk hold arc moved
+       by 50 ps fails (run 34); the flat run times scan_en's hold on cfg_clk
+       (+0.597 ns at pic's slow corner); sdc-test fails on a test SDC that
+       holds scan_en.

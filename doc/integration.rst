@@ -55,9 +55,19 @@ reads them back together (check-views in checks/README.rst).
      - Parasitics of the routed layout at each corner
    * - Liberty
      - pic_slow.lib, pic_fast.lib
-     - Boundary timing at each corner, written on that corner's SPEF
+     - Boundary timing at each corner in the functional mode, written on
+       that corner's SPEF
+   * - Liberty, test
+     - pic_test_slow.lib, pic_test_fast.lib
+     - Boundary timing at each corner in test mode (test_mode high, scan_en
+       free, both clocks at 50 ns)
+   * - Liberty, early
+     - pic_slow_min.lib, pic_fast_min.lib, pic_test_slow_min.lib,
+       pic_test_fast_min.lib
+     - Each view's copy for the chip's min analysis, with the early
+       clock-to-output at every output
    * - SDC
-     - pic_func.sdc, pic_shift.sdc
+     - pic_func.sdc, pic_shift.sdc, pic_test.sdc
      - The block's constraints in each mode
    * - Pin order
      - pic.pins
@@ -132,11 +142,13 @@ The block can be timed flat or by its Liberty views.
        two clocks as asynchronous, with the block's bound on the register
        handshake crossing.
    * - Liberty
-     - pic_slow.lib and pic_fast.lib in place of the block
+     - pic_slow.lib and pic_fast.lib in place of the block for the
+       functional mode, pic_test_slow.lib and pic_test_fast.lib for test,
+       each with its _min copy for min analysis
      - The block's internal paths, which its own sign-off covers. The arcs
-       carry no derate and no crosstalk. scan_en and test_mode have no arcs,
-       because the views are written in the functional mode with both held
-       at 0, so shift mode must be timed flat.
+       carry no derate and no crosstalk. In the functional views scan_en and
+       test_mode have no arcs, since both are held at 0; the test views time
+       the scan pins, scan_en and the resets.
 
 In the Liberty views, setup and hold at the inputs and clock-to-output at the
 outputs count from the clk and cfg_clk pins and include the block's own clock
@@ -144,6 +156,111 @@ tree, with no driver ahead of the pins: the chip's timer adds its own. The
 insertion delay of each tree stands in min_clock_tree_path and
 max_clock_tree_path, so the chip's tree can balance its registers at the
 block's ports against the block's registers.
+
+Each view is to be read for max analysis and its early copy for min
+analysis (read_liberty -max pic_slow.lib and read_liberty -min
+pic_slow_min.lib in OpenSTA, or the min library of another timer). The
+timing model writer gives each output one clock-to-output table, taken on the
+late paths, while the kit's pin capacitance ranges make the block's early
+paths 40 to 86 ps faster at the slow corner and up to 48 ps at the fast one.
+The early copies move each output's tables by that difference, so a chip that
+times hold on the views alone would see every output that much later than it
+is. Their setup and hold constraints at the inputs are the views'.
+
+The test views have these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Arcs
+   * - scan_in[6:0], scan_out[6:0]
+     - setup and hold to clk, clock-to-output from clk
+   * - scan_in[7], scan_out[7]
+     - setup and hold to cfg_clk, clock-to-output from cfg_clk
+   * - scan_en
+     - setup and hold to clk and to cfg_clk, the worst over its flops and
+       clock-gate test enables
+   * - rst_n, cfg_rst_n
+     - setup and hold to clk and to cfg_clk, standing for recovery and
+       removal at the bypassed resets and for the other domain's
+       synchronizer, whose first stage each reset also reaches
+   * - links and register port
+     - as in the functional views
+   * - test_mode
+     - none, since it is static for a whole test
+
+The timer folds every check from one input to one clock edge into one setup
+and one hold arc, so the views hold no recovery or removal arc by name. The
+resets' setup and hold to their own clock are the recovery and removal of the
+bypassed resets, and those to the other clock are the data check at the other
+domain's synchronizer.
+
+Views against the layout
+------------------------
+
+check-views-layout times each of the four views in a chip-level wrapper
+against the flat block, port by port, clock and check, with the inputs driven
+straight and the mode's loads on the outputs. The two timings agree within
+10 ps (the tolerance and its derivation are in the plan's section on views
+for test); the largest difference in release 1.7 is 6.5 ps, on pic's
+scan_out[6], whose port net is the longest (run 34).
+
+A view's setup and hold are scalars taken from an ideal port, so a real driver
+at the chip costs what a check in the view cannot carry. Timed flat with an
+sg13g2_buf_2 at every input, the largest cost over the eight configurations
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - smp_*
+     - 468 ps
+     - -397 ps
+     - 135 ps
+     - -110 ps
+   * - est_*
+     - 237 ps
+     - -227 ps
+     - 73 ps
+     - -64 ps
+   * - acc_ready
+     - 78 ps
+     - -80 ps
+     - 24 ps
+     - -23 ps
+   * - reg_*
+     - 358 ps
+     - -305 ps
+     - 105 ps
+     - -88 ps
+   * - rst_n, cfg_rst_n
+     - 75 ps
+     - -74 ps
+     - 22 ps
+     - -21 ps
+   * - scan_in[6:0]
+     - 468 ps
+     - -404 ps
+     - 141 ps
+     - -117 ps
+   * - scan_in[7]
+     - 208 ps
+     - -190 ps
+     - 66 ps
+     - -56 ps
+
+A negative cost is hold gained. The cost is largest where a port's net runs
+far to its first cell, so the chip should time its own driver with the
+block's SPEF or keep the driver small and near the pin. The figures per port
+are in build/checks/views_layout.tsv (and build/CONFIG/checks/).
 
 
 Pins
@@ -320,7 +437,10 @@ scan_out[6:0] are timed on clk, and cfg_rst_n, scan_in[7] and scan_out[7] on
 cfg_clk.
 
 In shift mode both clocks run at 50 ns (20 MHz) with scan_en and test_mode
-held at 1.
+held at 1. Test mode (pic_test.sdc, for the test views) is shift mode with
+scan_en free, so that shift and capture are timed together, and with scan_en,
+rst_n and cfg_rst_n budgeted against both clocks, since each reaches flops of
+both domains.
 
 
 Scan
@@ -362,10 +482,19 @@ the registers, past their synchronizers, so the chip's test controller owns
 the resets in test and must hold both high while shifting. Both pins must be
 0 in functional operation. Shift runs at 20 MHz on both clocks, and a full
 load of the longest chain takes 1,313 cycles. Capture cycles run on the same
-clocks with scan_en low and test_mode high. That capture mode is not timed as
-a mode of its own; its paths are the functional ones, which meet 8.7 ns, at a
-50 ns period. The chain lengths are those of the final layout, traced and
-shifted by check-scan.
+clocks with scan_en low and test_mode high. Sign-off's shift mode times
+capture's register checks too, since the scan flops' D, SCD and RESET_B
+checks carry no condition on the scan enable (doc/plan.rst, Capture). The
+chain lengths are those of the final layout, traced and shifted by
+check-scan.
+
+A capture must pulse one clock domain at a time: clk for chains 0 to 6, then
+cfg_clk for chain 7, or the other way round, never both on one edge. The two
+clocks stay asynchronous in test, every crossing between them goes through a
+two-flop synchronizer, and the block's constraints keep the crossings'
+exceptions (hold cut, setup bounded) in test as in function. A capture that
+pulsed both clocks together would race the synchronizers' first stages
+against their sources, which no view or constraint of the block times.
 
 
 Six-lane configuration (pic6)

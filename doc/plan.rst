@@ -1725,3 +1725,158 @@ the code memories) and one group at each control unit
 times, and u_reg_port on cfg_clk), at their centres in picw's placement.
 The spare check reports each type's largest distance beside picb's 308 to
 331 um.
+
+Views for test, held to the layout
+==================================
+
+A chip that places the PIC as a hard block times it by its Liberty views, in
+test as well as in function. Every configuration's hand-off carries the
+functional views (test_mode and scan_en at 0) and, from release 1.7, test
+views and an early copy of each view. A check of ours times each view in a
+chip-level wrapper against the flat block it was written from. No netlist,
+layout or limit changes for this, so every final DEF stays as released in
+1.6.
+
+Capture
+-------
+
+Sign-off's shift mode already times capture's register checks inside the
+block. The scan flops are integrated scan cells (sg13g2_sdfrbpq_1) whose D,
+SCD and RESET_B checks carry no condition on SCE in the kit's Liberty (only
+the cell's power groups and its clock-to-output arcs have one). Holding
+scan_en at 1 therefore removes none of them, and test_mode at 1 routes the
+resets as in capture. Shift mode times every capture path at 50 ns with the
+5% derates at every corner, so we write no timing of our own that would
+repeat it without the derates. Sign-off's shift-mode path tables of release
+1.7 show it on pic (run 34):
+
+=================================================  ============  ========  ========
+Check in shift mode                                From          Slow, ns  Fast, ns
+=================================================  ============  ========  ========
+setup at u_sample_in/data_q[0] D (link register)   smp_data[0]   +37.552   +38.120
+hold at u_sample_in/data_q[0] D                    smp_data[0]   +0.298    +0.063
+setup at u_sample_in/data_q[0] SCD (scan path)     data_q[1] Q   +47.567   +48.138
+recovery at u_block_ctrl/last_block[4] RESET_B     rst_n         +34.499   +36.796
+removal at u_reset_sync/stages[0] RESET_B          rst_n         +0.567    +0.185
+removal at u_cfg_reset_sync/stages[0] RESET_B      cfg_rst_n     +0.374    +0.110
+=================================================  ============  ========  ========
+
+The clocks stay asynchronous in test. A capture pulses one clock domain at a
+time, so every crossing keeps its exceptions, and the integration notes give
+this as the test protocol.
+
+Test views
+----------
+
+The test views (pic_test_slow.lib and pic_test_fast.lib) are written from the
+same final netlist and corner SPEF as the functional ones, each in a session
+of one corner with no port drivers, from constraints/test.sdc: test_mode at 1
+by case analysis, scan_en free, both clocks at 50 ns, the shift budgets of
+10 ns each way, and scan_en, rst_n and cfg_rst_n budgeted against both
+clocks. The timing model writer folds every check from one input to one
+clock edge into one setup and one hold arc, so recovery and removal appear
+as setup and hold. It writes exactly the plan's arcs:
+
+===========================  ================================================================
+Port group                    Arcs in the test views
+===========================  ================================================================
+scan_in[6:0], scan_out[6:0]   setup and hold to clk, clock-to-output from clk
+scan_in[7], scan_out[7]       setup and hold to cfg_clk, clock-to-output from cfg_clk
+scan_en                       setup and hold to clk and to cfg_clk
+rst_n, cfg_rst_n              setup and hold to clk and to cfg_clk (recovery, removal and the
+                              other domain's synchronizer: rst_n reaches the first stage of
+                              u_reg_port's compute reset synchronizer, cfg_rst_n that of u_regs)
+links and register port       as in the functional views
+test_mode                     none, since it is static for a whole test
+===========================  ================================================================
+
+pic_test.sdc, written beside pic_func.sdc and pic_shift.sdc, gives the chip
+this mode's clocks, case value and budgets. check-views holds the test views
+and the SDC: every signal port but test_mode has an arc in some view, and
+each test-view port is related to exactly the clocks that a trace of pic.v
+with test_mode at 1 connects it to.
+
+Early views
+-----------
+
+Where the timer writes something other than a chip needs, it is here. The
+model holds one clock-to-output table an output, timed on the late paths.
+The kit's cells give each input pin a capacitance range, and the timer uses
+the range's low end on early paths, so the flat block's early clock-to-output
+is faster than the late one. At the slow corner the difference reaches 86 ps
+on pic's outputs (48 ps at the fast corner), mostly in the clock tree. A chip
+that took the one table for hold would see every output 40 to 86 ps later
+than it is, which hides that much of a hold miss at the chip.
+
+Each view therefore has an early copy (pic_slow_min.lib, pic_fast_min.lib,
+pic_test_slow_min.lib, pic_test_fast_min.lib) for the chip's min analysis
+(read_liberty -min, or a min library in other tools). It is the same model
+with each output's cell_rise and cell_fall tables moved earlier by that
+output's early-late difference, timed without derates at the mode's load in
+the session that writes the view. Its setup and hold constraints are the
+view's, which the writer already takes from the early and late paths as they
+should be. check-views holds each early view to its view: the same pins, arcs
+and constraints, and each clock-to-output table moved by one amount, never
+later.
+
+Held to the layout
+------------------
+
+checks/views_layout.py times a wrapper (pic_wrap, which instantiates the
+block as u_pic and connects every port straight through) twice for each of
+the four views (func and test, slow and fast): once with the block flat,
+from the final netlist with its port assigns folded in, the corner's SPEF
+renamed under u_pic and the kit's cell and macro Liberty, and once with the
+view for max and its early copy for min analysis. One wrapper SDC, generated
+from the hand-off SDC, is read unchanged by both. Its inputs drive the block
+straight, with no driving cell and no transition, as the view session saw
+them, and its outputs carry the mode's loads. Its budgets are plain delays
+against the clock ports, shifted by the mean register clock arrival of each
+clock and corner from the clock-tree check (for example 1.751 ns for clk at
+pic's slow corner), so that no pin inside the block is named. Neither timing
+has derates, since the views carry none. The two clocks are asynchronous
+groups, so every figure is one port's setup or hold on one clock.
+
+For every port, clock and check the two slacks must agree within 10 ps. We
+derive the tolerance from what the two timings do differently.
+
+- Inputs: the view's setup and hold are scalars from the same graph timed
+  from an ideal port, which the wrapper also drives ideally. Only the
+  writer's rounding to 10 fs and its merging of rise and fall remain, and we
+  measured at most 0.8 ps.
+- Outputs: the writer lumps the port net into the output pin's capacitance
+  and tabulates the driver over the load at seven points. The flat run
+  drives the net's RC network, whose resistance shields part of the
+  capacitance. This is the largest term, and it grows with the port net's
+  resistance: 6.5 ps on pic's scan_out[6], whose net from its output buffer
+  to the pin has 742 ohm and 0.19 pF, and under 2 ps where the net has under
+  220 ohm.
+- Early views: each output's early-late difference is taken at the mode's
+  load, which the wrapper also applies, so the move is exact at that load.
+
+That is 6.5 ps at most on the release 1.6 and 1.7 layouts, so 10 ps leaves
+3.5 ps for table interpolation at other layouts, and it is a fifth of the
+50 ps that the fault runs move an arc by. A view beyond the tolerance is a
+miss, listed in signoff/pending under its own key and mended in the views
+script.
+
+The flat run also times the ports a second time with an sg13g2_buf_2 at
+every input, which gives a real driver's cost (in the integration notes by
+port group), and a third time as sign-off times: its drivers (buf_8 on the
+clocks, buf_2 on the inputs), its 5% derates and the hand-off SDC's
+reference pins. In that pass each of sign-off's port figures of the func
+mode must come back within the derates' share of its path (5% of the delays
+on both sides). The pass comes within 2 ps of sign-off on 971 of pic's 1,012
+port figures and within 23 ps on all of them. Over the eight configurations
+it is at most 31 ps away (picb ECO 1's est_data[33] hold at the slow corner)
+and at most 63% of the share (picw's reg_addr[8]). The rest is in how the
+two sessions time a driven port net, which we have not traced further
+(doc/weaknesses.rst). pic's least
+output figure, scan_out[5] setup at the slow corner, is +2.511 ns at
+sign-off, +2.699 ns in the wrapper without drivers and derates, and the
+derates' share of that path is 0.267 ns.
+
+The check fails on a test view with scan_en's cfg_clk hold arc moved by
+50 ps and on a functional view with smp_data[0]'s setup arc moved by 50 ps,
+each at the damaged arc alone. The views exist only after routing, so CI
+does not run it; make signoff and make release do.

@@ -17,9 +17,27 @@ Timing and the hand-off views
   which hold buffers make up. A tighter tree cost far more hold buffers
   (runs/08-timing-alignment.rst, runs/10-idle-inverter.rst). pic6's tree has
   0.161 ns and pic140's 0.240 ns (run 18).
-- The Liberty views carry no arcs for scan_en and test_mode, since they are
-  written in the functional mode, so shift mode must be timed flat. Capture
-  (test_mode high, scan_en low) is not timed as a mode of its own.
+- The timing model writer gives each output one clock-to-output table, from
+  the late paths. The early views move each output's tables by its
+  early-late difference taken at the mode's load, so at another load the
+  last stage's own early-late difference (under 1 ps here) is not in them.
+- The views hold no recovery or removal arc by name: the resets' setup and
+  hold stand for them, as the timer writes them.
+- check-views-layout derives its 10 ps tolerance on these layouts. Its
+  largest term, the port net's resistance that the view lumps into a pin
+  capacitance, grows with the net (6.5 ps at pic's scan_out[6], 742 ohm), so
+  a layout with a longer port net could need the views written otherwise.
+- In check-views-layout's pass timed as sign-off times, most port figures
+  come within 2 ps of sign-off's, and some on long estimate-link nets up to
+  31 ps (picb ECO 1's est_data[33] hold, slow corner), all within the
+  derates' share of their paths. We have not traced where the two sessions
+  time those driven port nets apart.
+- check-views-layout needs the routed views, so CI does not run it; make
+  signoff and make release do.
+- check-views' test items check which arcs exist and to which clocks, not
+  their values, and its netlist trace propagates test_mode through
+  combinational cells only and counts every non-clock input of a clocked
+  cell as data.
 - The fast corner pairs cells at -40 C with SRAM macros at -55 C, as the kit
   ships them.
 - check-views compares the port budgets with a lower bound of each margin,
@@ -172,11 +190,11 @@ picw
 Not run
 =======
 
-At release 1.6 (run 33), the following were not run:
+At release 1.7 (run 34), the following were not run:
 
 - the DRC density rules
-- chip-level timing of the Liberty views
-- capture mode as a timing mode
+- timing of the views in a real chip, with its drivers, clock tree and
+  derates (check-views-layout times them in a wrapper of ours)
 - simulation of the hand-off netlists beyond sign-off's and the own
   gate-level checks
 - the SRAM's cycle time at 140 MHz
