@@ -8,6 +8,44 @@ views and ran ``signoff run --release`` and every own check on each. The
 sign-off figures of each configuration are in the tables at the end of this
 document. The known weaknesses and what was not run are in doc/weaknesses.rst.
 
+Release 1.7
+===========
+
+Release 1.7 is commit e15bbcd, with all eight configurations. ``make
+release`` in a fresh clone of it, with an empty build folder, rebuilt every
+configuration from the RTL to the hand-off views and ran ``signoff run
+--release`` on each. All eight gave SIGNOFF PASS with nothing open (29
+checks, 30 for the two ECOs), and every own check passed on each, the new
+ones included: the views check's test-view, test-SDC and early-view items
+with its fifteen fault tests, and check-views-layout with its two fault runs
+(run 34, 208 min 32 s, runs/34-release.rst).
+
+The final DEFs of all eight configurations are identical, byte for byte, to
+release 1.6's, and so are the functional Liberty views, the netlists, the
+abstracts and the SDC files of func and shift, so the figures of each
+sign-off are those of the tables below. The commits after e15bbcd change
+documents and run records only.
+
+New in this release are the test views and the views held to the layout
+(doc/plan.rst, Views for test, held to the layout). Every hand-off now also
+holds pic_test_slow.lib and pic_test_fast.lib (test_mode high, scan_en free,
+both clocks at 50 ns), pic_test.sdc, and an early copy of each of the four
+views for the chip's min analysis, whose clock-to-output tables are moved
+earlier by each output's early-late difference (up to 86 ps at the slow
+corner, which the one late table hid from hold). check-views holds the test
+views' arcs to a trace of the netlist with test_mode at 1 and the early views
+to their views. check-views-layout times each of the four views in a
+chip-level wrapper against the flat block, port by port, clock and check;
+the largest difference is 6.5 ps (pic's scan_out[6] setup) against the 10 ps tolerance, and
+sign-off's port figures come back within the derates' share in the flat pass
+timed as sign-off times. Capture is covered by sign-off's shift mode, whose
+checks at the scan flops' D, SCD and RESET_B pins carry no condition on the
+scan enable, so it left the weaknesses. Not run: the DRC density rules,
+timing of the views in a real chip, simulation of the hand-off netlists
+beyond sign-off's and the own gate-level checks, the SRAM's cycle time at
+140 MHz, a metal-only ECO made by a chip team from pic_spares.txt, and picc's
+and picw's power on another workload. Nothing was open.
+
 Release 1.6
 ===========
 

@@ -337,6 +337,26 @@ last pass.
      - 0
      - 968,530, 1,113,560, 1,114,016, 998,947, 978,430, 978,430, 959,467,
        961,574
+   * - 34 release 1.7, clean checkout, make release (all eight configurations,
+       test and early views, views held to the layout)
+     - e15bbcd
+     - sign-off --release, PASS for all eight, own checks pass (views
+       against the layout within 6.5 ps of 10)
+     - as run 33 (final DEFs identical)
+     - 0
+     - as run 33
+     - 0
+     - 0
+     - as run 33
+   * - 35 CI on a fresh clone (28 steps)
+     - 2c37736
+     - all 28 steps pass, 18 min 36 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -401,4 +421,7 @@ sign-off, with 31-signoff-excerpt.txt, 31-worst-paths.txt,
 congestion map and 31-picw-congestion-b.png layout B's (drawn by
 picw/pictures.tcl), power/picw/ holds its power breakdown, and picw.png is
 its final layout. 32-ci.txt is CI's step lines on f5ceaa6, with the first run's
-on fc01ad0, and 33-release.rst is release 1.6, with 33-release-excerpt.txt.
+on fc01ad0, and 33-release.rst is release 1.6, with 33-release-excerpt.txt. 34-release.rst is release 1.7, with 34-release-excerpt.txt,
+34-views.txt (views against the layout, written by views/layout_summary.py),
+34-capture.txt (sign-off's shift-mode lines that cover capture),
+34-scan-en-hold.txt (views/scan_en_hold.tcl) and 34-lock.txt. 35-ci.txt is CI's step lines on 2c37736.

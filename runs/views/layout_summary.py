@@ -116,11 +116,16 @@ def main():
             print(f"{row[0]:5s} {row[1]:6s} {row[2]:15s} {row[3]:8s} {row[4]:6s} {float(row[5]):+9.4f} {float(row[6]):+9.4f} {float(row[7]) * 1000:+6.1f} ps")
 
     print()
-    print("Fault runs (from the log)")
+    print("Fault runs (from the log), each with its configuration's verdict line")
+    pending = []
     with open(options.log, encoding="utf-8", errors="replace") as handle:
         for line in handle:
             if re.match(r"views-layout:   (test|func) slow (scan_en cfg_clk hold|smp_data\[0\] clk setup):|views-layout:   the damaged view", line):
+                pending.append(line.rstrip())
+            elif pending and re.match(r"views-layout: (PASS|FAIL) ", line):
+                print("\n".join(pending))
                 print(line.rstrip())
+                pending = []
 
 
 if __name__ == "__main__":
