@@ -357,6 +357,16 @@ last pass.
      -
      -
      -
+   * - 36 port rules at their limits, directed cases on the RTL and the
+       workload with reordered sets
+     - 51aa4d9
+     - simulation only (interval 4,253 at four lanes, 4,263 at six)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -424,4 +434,6 @@ its final layout. 32-ci.txt is CI's step lines on f5ceaa6, with the first run's
 on fc01ad0, and 33-release.rst is release 1.6, with 33-release-excerpt.txt. 34-release.rst is release 1.7, with 34-release-excerpt.txt,
 34-views.txt (views against the layout, written by views/layout_summary.py),
 34-capture.txt (sign-off's shift-mode lines that cover capture),
-34-scan-en-hold.txt (views/scan_en_hold.tcl) and 34-lock.txt. 35-ci.txt is CI's step lines on 2c37736.
+34-scan-en-hold.txt (views/scan_en_hold.tcl) and 34-lock.txt. 35-ci.txt is
+CI's step lines on 2c37736. 36-port-rules.rst is the port rules at their
+limits, with 36-port-cases.txt (written by ports/run.sh).
