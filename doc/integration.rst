@@ -380,9 +380,11 @@ and estimate streams at a block boundary afterwards.
 After every rst_n, the host must bring the unit up again in this order:
 
 1. Wait for both resets to end.
-2. Reload both code memories, each word low half first.
-3. Clear STATUS.CODE_LOST and set WEIGHT.
-4. Let the tracking engine start the sample and estimate links.
+2. Clear STATUS.CODE_LOST.
+3. Reload both code memories, each word low half first.
+4. Read STATUS. If CODE_LOST is set, start again at step 2.
+5. Set WEIGHT.
+6. Let the tracking engine start the sample and estimate links.
 
 cfg_rst_n alone leaves the compute domain running. Only a register access in
 flight is lost, and the host repeats it.

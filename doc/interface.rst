@@ -164,9 +164,10 @@ There is no framing signal. The first 256 words after reset form block 0, the
 next 256 block 1, and so on.
 
 Block k is written into raw buffer k mod 2. smp_ready is 1 while the buffer
-being filled is free, and a buffer becomes free once the cancellation of its
-previous block has read it completely. With both buffers full, smp_ready stays
-0 until one is freed.
+being filled is free, except in the two cycles after a block's last word is
+taken and in every other cycle while that last word is awaited. A buffer
+becomes free once the cancellation of its previous block has read it
+completely. With both buffers full, smp_ready stays 0 until one is freed.
 
 Estimate link
 -------------
@@ -262,14 +263,15 @@ All parts are free after reset.
   part W_p when the block's pass p starts.
 
 A beat that may not be accepted waits at the head of the receiver's short
-input queue, and every beat behind it waits too. Up to four beats, the
-waiting one included, can enter the queue before est_ready falls, and est_ready
-then stays 0 until the waiting beat has been taken. A testbench must therefore
-not rely on the cycle in which est_ready falls, only on the bound of four. A set that arrives early therefore waits, and never
-overwrites the set before it. A set without records is legal. Its block
-is cancelled with every lane idle, so its residuals are 16 x raw, and it gives
-no results. It is held like any other set, so set k+1 always pairs with block
-k+1.
+input queue, and every beat behind it waits too. Up to four beats, the waiting
+one included, can enter the queue. est_ready can fall and rise again before the
+fourth has entered, and once four are in the queue it stays 0 until the waiting
+beat has been taken. A testbench must therefore not rely on the cycle in which
+est_ready falls, only on the bound of four. A set that arrives early therefore
+waits, and never overwrites the set before it. A set without records is legal.
+Its block is cancelled with every lane idle, so its residuals are 16 x raw, and
+it gives no results. It is held like any other set, so set k+1 always pairs
+with block k+1.
 
 For example, while block k is still waiting for its samples, the strong
 headers of set k+1 wait. Once block k's cancellation starts they are taken, and
@@ -419,8 +421,9 @@ to start.
        cancelled sample at +511 or -512, in either channel.
 
 Writing 1 to a bit clears it, and writing 0 leaves it. The hardware never
-clears a bit itself, so the host clears CODE_LOST once it has reloaded both
-code memories. rst_n clears every bit but CODE_LOST, which it sets.
+clears a bit itself, so the host clears CODE_LOST before it reloads both code
+memories and reads it as 0 afterwards. rst_n clears every bit but CODE_LOST,
+which it sets.
 
 SATURATED
 ---------
@@ -505,8 +508,9 @@ the unit stalls at the next block that needs it and the links stall behind it.
 Clearing HOLD moves the window at once to the last block whose cancellation
 has finished, which may be a later block than the held one.
 
-VALID is 0 until the first block has finished cancellation. Residual reads
-while VALID is 0 return undefined data.
+VALID is 0 until the first block has finished cancellation. HOLD set before
+then holds no buffer and stalls nothing, and WINDOW_BLOCK stays 0 with VALID 0
+until HOLD is cleared. Residual reads while VALID is 0 return undefined data.
 
 
 Resets
@@ -514,8 +518,9 @@ Resets
 
 rst_n and cfg_rst_n are active low and asserted asynchronously, and each is
 released in its own domain. Each must stay asserted for at least 120 ns, with
-both clocks running. The derivation is in PIC specification and plan, section
-Clocks and resets.
+both clocks running. clk may stop while rst_n is asserted, as long as both
+clocks run for the last 120 ns of it. The derivation is in PIC specification
+and plan, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -561,11 +566,11 @@ The register port sees these rules.
   once and acknowledged. This includes a request raised in the first cfg_clk
   cycle after a reset ends.
 
-After rst_n, the host should reload both code memories, clear
-STATUS.CODE_LOST and set WEIGHT before the tracking engine starts the links.
-After cfg_rst_n alone, the host should repeat an access that was cut. A code
-word that was being written should be written again from its low half,
-because the staging register is not cleared by cfg_rst_n.
+After rst_n, the host brings the unit up in the order given in PIC
+integration notes, section Clocks and resets. After cfg_rst_n alone, the host
+should repeat an access that was cut. A code word that was being written
+should be written again from its low half, because the staging register is not
+cleared by cfg_rst_n.
 
 
 Shared resources
@@ -585,8 +590,9 @@ with the outcome of each.
        with no lane fetch. The wait is short, because lanes fetch two words
        each at the start of a block and then one word per 62 cycles or more.
    * - Code write to a slot that a running block uses
-     - The results of that block (residuals, or correlation results for
-       CODE_COR) are undefined. Later blocks use the new contents.
+     - The values of that block's residuals, or of its correlation sums for
+       CODE_COR, are undefined. Its result beats and their tags are as for
+       any block. Later blocks use the new contents.
    * - Code write and lane fetch of the same word
      - The order is free for the block in flight, as in the row above.
    * - Code low half staged, then a high half for the other memory

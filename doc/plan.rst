@@ -61,7 +61,11 @@ pipeline fill end a little after that pass. The block interval is therefore
 three passes and one cancellation. The workload run measures 4,214 cycles
 (run 05 in runs/), 86 cycles (2%) under the limit of 4,300, after the lanes
 were changed to send both window fetches back to back, which saved 16 cycles
-a block.
+a block. The workload sends each set's strong records first and its weak
+records in channel order. A W3 record ahead of the others holds them until
+pass 3 starts, and each beat held adds a cycle, so with one record per lane
+and channel the interval reaches 4,214 + 39 = 4,253 cycles (pic6 4,263, run
+36).
 
 The estimate set for block k pairs with sample block k, both counted from
 reset. A set is a run of records closed by an end-of-set beat. Strong records

@@ -6,6 +6,16 @@ These are the known weaknesses of the signed-off configurations, none of which
 fails a target, and the checks that were not run. The figures name the run
 that made them (runs/).
 
+Throughput
+==========
+
+- A set's beats behind a W3 record wait until the block before starts pass 3,
+  and each adds a cycle to the block interval (run 36). With one record per
+  lane and channel the interval stays at 4,253 cycles or less (pic6 4,263),
+  but duplicate or dropped records behind a W3 record add three cycles each,
+  so about 16 of them would pass the limit of 4,300 at four lanes. We have not
+  run such a set.
+
 Timing and the hand-off views
 =============================
 
@@ -66,6 +76,13 @@ Testbench and mutants
   mutation (check-code-wait-fault, which CI runs on pic, pic6, pic6_eco1 and
   pic140; run 22, runs/22-code-wait.txt). Sign-off still counts the mutant, since its bench
   is the locked one. tb/README.rst lists each survivor with its reason.
+- The testbench brings the unit up by reloading the codes before it clears
+  CODE_LOST, and checks none of the cycle rules of smp_ready and est_ready at
+  a block's last word or behind a waiting beat. It never stops clk during
+  rst_n, sets HOLD before the first block or writes a code slot in use. Run
+  36 ran these cases once on pic's RTL, in directed cases that print what the
+  ports do (runs/ports/), which are not part of the testbench, sign-off or
+  CI.
 - At four lanes the combiner's 10-bit saturation cannot be reached (the
   weighted sum stays within 504). pic6's bench drives it to both limits and
   covers both arms. Builds of seven or eight lanes run only their lanes case
