@@ -367,6 +367,15 @@ last pass.
      - not run
      - not run
      - not run
+   * - 37 CI on a fresh clone (28 steps)
+     - 7550d32
+     - all 28 steps pass, 17 min 26 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: 01-first-synthesis.rst, 02-trial-layout.rst, 03-first-signoff.rst,
 04-signoff-pass.rst, 05-clean-signoff.rst, 06-window-module.rst (runs 06 and
@@ -436,4 +445,5 @@ on fc01ad0, and 33-release.rst is release 1.6, with 33-release-excerpt.txt. 34-r
 34-capture.txt (sign-off's shift-mode lines that cover capture),
 34-scan-en-hold.txt (views/scan_en_hold.tcl) and 34-lock.txt. 35-ci.txt is
 CI's step lines on 2c37736. 36-port-rules.rst is the port rules at their
-limits, with 36-port-cases.txt (written by ports/run.sh).
+limits, with 36-port-cases.txt (written by ports/run.sh). 37-ci.txt is CI's
+step lines on 7550d32.
